@@ -1,0 +1,189 @@
+// Receiver of one uplink: nibbles are captured beside the pads, framed into cells of 16 words of 32 bits
+// and pushed with their start-of-cell and abort flags into the FIFO that the cell assembler reads.
+// A sof inside a cell, a nibble lost while the uplink is closed, and a word that finds the FIFO full each
+// end the cell with an abort word, sent as soon as there is room. After a loss, nibbles are discarded up
+// to the next sof.
+module uplink_rx (
+    input  logic        link_clk,
+    input  logic        link_reset_n,
+    input  logic        fifo_reset_link_n,
+    input  logic        ready_reset_n,
+    input  logic        core_in_reset_link,
+    input  logic        link_reset_echo,
+    input  logic        uplink_accept,
+    input  logic        uplink_open,
+    input  logic [3:0]  ul_data,
+    input  logic        ul_valid,
+    input  logic        ul_sof,
+    output logic        ul_ready,
+    input  logic        core_clk,
+    input  logic        core_reset_n,
+    input  logic        fifo_reset_core_n,
+    input  logic        link_in_reset_core,
+    output logic [33:0] fifo_data,
+    output logic        fifo_valid,
+    input  logic        fifo_pop
+);
+
+    logic [3:0]  capture_data;
+    logic        capture_valid;
+    logic        capture_sof;
+    logic        capture_open;
+    logic        accept_seen;
+    logic        open_seen;
+    logic        running;
+    logic        open_now;
+    logic        open_shown;
+    logic        in_frame;
+    logic [6:0]  nibble_count;
+    logic [27:0] word_shift;
+    logic        abort_pending;
+    logic [2:0]  abort_cause;
+    logic [3:0]  write_space;
+    logic        room;
+    logic        nibble_taken;
+    logic        nibble_lost;
+    logic        starts_cell;
+    logic        continues_cell;
+    logic        word_done;
+    logic        word_push;
+    logic        word_dropped;
+    logic        sof_abort;
+    logic        closed_abort;
+    logic        abort_push;
+    logic [2:0]  cause_now;
+    logic        push;
+    logic [33:0] push_data;
+
+    // Capture beside the pads
+    always_ff @(posedge link_clk or negedge link_reset_n) begin
+        if (!link_reset_n) begin
+            capture_data <= '0;
+            capture_valid <= 1'b0;
+            capture_sof <= 1'b0;
+        end else begin
+            capture_data <= ul_data;
+            capture_valid <= ul_valid;
+            capture_sof <= ul_sof;
+        end
+    end
+
+    // Core permissions
+    sync_cell u_accept_sync (
+        .clk   (link_clk),
+        .rst_n (link_reset_n),
+        .d     (uplink_accept),
+        .q     (accept_seen)
+    );
+
+    sync_cell u_open_sync (
+        .clk   (link_clk),
+        .rst_n (link_reset_n),
+        .d     (uplink_open),
+        .q     (open_seen)
+    );
+
+    assign running = !core_in_reset_link && !link_reset_echo;
+    assign open_now = open_seen && running;
+
+    // ready is cleared at once by either reset pad through ready_reset_n
+    always_ff @(posedge link_clk or negedge ready_reset_n) begin
+        if (!ready_reset_n) begin
+            ul_ready <= 1'b0;
+        end else begin
+            ul_ready <= accept_seen && running;
+        end
+    end
+
+    // open_shown turns with ul_ready, and capture_open is the state that the nibble in the capture
+    // register was sent under, so a nibble is lost exactly when the pin showed the uplink closed.
+    always_ff @(posedge link_clk or negedge link_reset_n) begin
+        if (!link_reset_n) begin
+            open_shown <= 1'b0;
+            capture_open <= 1'b0;
+        end else begin
+            open_shown <= open_now;
+            capture_open <= open_shown;
+        end
+    end
+
+    // Framing
+    assign room = write_space != '0;
+    assign nibble_taken = capture_valid && capture_open && running;
+    assign nibble_lost = capture_valid && !nibble_taken;
+    assign starts_cell = nibble_taken && capture_sof;
+    assign continues_cell = nibble_taken && !capture_sof && in_frame;
+    assign sof_abort = starts_cell && in_frame && (nibble_count != '0);
+    assign closed_abort = nibble_lost && in_frame && (nibble_count != '0);
+    assign word_done = continues_cell && (nibble_count[2:0] == 3'd7);
+    assign word_push = word_done && room && !abort_pending;
+    assign word_dropped = word_done && !word_push;
+    assign cause_now = abort_cause | {closed_abort, sof_abort, 1'b0};
+
+    // An abort never shares a cycle with a data word, and it goes ahead of every word of the next cell
+    assign abort_push = (abort_pending || sof_abort || closed_abort) && room && !word_done && running;
+
+    always_ff @(posedge link_clk or negedge link_reset_n) begin
+        if (!link_reset_n) begin
+            word_shift <= '0;
+        end else if (nibble_taken) begin
+            word_shift <= {word_shift[23:0], capture_data};
+        end
+    end
+
+    always_ff @(posedge link_clk or negedge link_reset_n) begin
+        if (!link_reset_n) begin
+            in_frame <= 1'b0;
+            nibble_count <= '0;
+        end else if (!running) begin
+            in_frame <= 1'b0;
+            nibble_count <= '0;
+        end else if (starts_cell) begin
+            in_frame <= 1'b1;
+            nibble_count <= 7'd1;
+        end else if (word_dropped || (nibble_lost && in_frame)) begin
+            in_frame <= 1'b0;
+            nibble_count <= '0;
+        end else if (continues_cell) begin
+            nibble_count <= nibble_count + 1'b1;
+        end
+    end
+
+    always_ff @(posedge link_clk or negedge link_reset_n) begin
+        if (!link_reset_n) begin
+            abort_pending <= 1'b0;
+            abort_cause <= '0;
+        end else if (!running || abort_push) begin
+            abort_pending <= 1'b0;
+            abort_cause <= '0;
+        end else if (sof_abort || closed_abort || word_dropped) begin
+            abort_pending <= 1'b1;
+            abort_cause <= cause_now | {2'b00, word_dropped};
+        end
+    end
+
+    // FIFO words
+    assign push = word_push || abort_push;
+    assign push_data = abort_push ? {1'b1, 1'b0, 29'd0, cause_now} : {1'b0, nibble_count[6:3] == 4'd0, word_shift, capture_data};
+
+    cdc_fifo #(
+        .WIDTH (34),
+        .DEPTH (8)
+    ) u_fifo (
+        .write_clk     (link_clk),
+        .write_clear_n (fifo_reset_link_n),
+        .write_reset_n (link_reset_n),
+        .write_block   (!running),
+        .write_push    (push),
+        .write_data    (push_data),
+        .write_space   (write_space),
+        .read_clk      (core_clk),
+        .read_clear_n  (fifo_reset_core_n),
+        .read_reset_n  (core_reset_n),
+        .read_block    (link_in_reset_core),
+        .read_pop      (fifo_pop),
+        .read_data     (fifo_data),
+        .read_valid    (fifo_valid)
+    );
+
+endmodule
