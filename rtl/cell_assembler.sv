@@ -1,0 +1,304 @@
+// Read side of one uplink FIFO. Words are packed in pairs into a one-cell
+// buffer of 8 x 64 bits, the header's label is sent to the lookup and replaced
+// by the outgoing label, and a complete cell with a usable entry is written to
+// a bank and then enqueued. A start-of-cell or abort word realigns the buffer.
+module cell_assembler #(
+  parameter  int NUM_BEAMS  = 16,
+  localparam int LABEL_BITS = 26 - NUM_BEAMS
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic [33:0]           fifo_data,
+  input  logic                  fifo_valid,
+  output logic                  fifo_pop,
+
+  output logic                  lookup_request,
+  output logic [8:0]            lookup_index,
+  input  logic                  lookup_grant,
+  input  logic                  lookup_valid,
+  input  logic [NUM_BEAMS-1:0]  lookup_mask,
+  input  logic [LABEL_BITS-1:0] lookup_label,
+  input  logic                  lookup_error,
+
+  input  logic [9:0]            free_cells,
+  input  logic [10:0]           free_descriptors,
+
+  output logic                  write_request,
+  input  logic                  write_grant,
+  input  logic [8:0]            write_cell,
+  input  logic [2:0]            buffer_index,
+  input  logic                  buffer_read,
+  output logic [63:0]           buffer_word,
+  input  logic                  write_done,
+
+  output logic                  enqueue_request,
+  output logic [8:0]            enqueue_cell,
+  output logic [NUM_BEAMS-1:0]  enqueue_mask,
+  input  logic                  enqueue_accept,
+
+  input  logic                  link_in_reset_core,
+  input  logic                  datapath_stop,
+  output logic                  idle,
+
+  output logic                  count_partial,
+  output logic                  count_empty,
+  output logic                  count_uncorrectable,
+  output logic                  count_pool
+);
+
+  // NUM_BEAMS range check
+  if (NUM_BEAMS < 12 || NUM_BEAMS > 17) begin : g_num_beams_outside_12_to_17
+    num_beams_outside_12_to_17 u_num_beams_check ();
+  end
+
+  localparam int COUNT_BITS = $clog2(NUM_BEAMS + 1);
+
+  // FIFO word fields
+  logic        word_abort;
+  logic        word_start;
+  logic [31:0] word_value;
+
+  assign word_abort = fifo_data[33];
+  assign word_start = fifo_data[32];
+  assign word_value = fifo_data[31:0];
+
+  // Cell state
+  logic [4:0]  word_count;
+  logic        cell_partial;
+  logic        cell_complete;
+  logic        writing;
+  logic        write_finished;
+  logic        header_waiting;
+  logic        lookup_pending;
+  logic        lookup_current;
+  logic        result_accepted;
+
+  assign cell_partial  = word_count != 5'd0 && word_count != 5'd16;
+  assign cell_complete = word_count == 5'd16;
+
+  // Pop and drop
+  logic pop_allowed;
+  logic pop_abort;
+  logic pop_start;
+  logic pop_data;
+  logic drop_partial;
+
+  assign pop_allowed = !cell_complete && !link_in_reset_core && !datapath_stop;
+  assign fifo_pop    = fifo_valid && pop_allowed;
+  assign pop_abort   = fifo_pop && word_abort;
+  assign pop_start   = fifo_pop && !word_abort && word_start;
+  assign pop_data    = fifo_pop && !word_abort && !word_start && word_count != 5'd0;
+
+  assign drop_partial = pop_abort
+                     || (pop_start && cell_partial)
+                     || (cell_partial && (link_in_reset_core || datapath_stop));
+
+  // Decision on a complete cell
+  logic                  result_known;
+  logic                  entry_error;
+  logic [NUM_BEAMS-1:0]  entry_mask;
+  logic [COUNT_BITS-1:0] destination_count;
+  logic                  decide;
+  logic                  entry_usable;
+  logic                  pool_short;
+  logic                  drop_uncorrectable;
+  logic                  drop_empty;
+  logic                  drop_pool;
+  logic                  accept_cell;
+  logic                  pool_lost;
+
+  assign decide = cell_complete && result_known && !write_request && !writing && !enqueue_request;
+
+  assign entry_usable = !entry_error && entry_mask != '0;
+  assign pool_short   = free_cells == 10'd0 || free_descriptors < 11'(destination_count);
+
+  assign drop_uncorrectable = decide && entry_error;
+  assign drop_empty         = decide && !entry_error && entry_mask == '0;
+  assign drop_pool          = (decide && entry_usable && pool_short) || pool_lost;
+  assign accept_cell        = decide && entry_usable && !pool_short;
+
+  // The crossbar grants no bank while every bank is empty, so a waiting cell
+  // is dropped then rather than held until cells come free.
+  assign pool_lost = write_request && !write_grant && free_cells == 10'd0;
+
+  // Word count
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_count <= '0;
+    end
+    else if (pop_start) begin
+      word_count <= 5'd1;
+    end
+    else if (drop_partial || drop_uncorrectable || drop_empty || drop_pool || write_finished) begin
+      word_count <= '0;
+    end
+    else if (pop_data) begin
+      word_count <= word_count + 5'd1;
+    end
+  end
+
+  // Cell buffer, word 2k in the upper half of buffer word k
+  logic [7:0][63:0] buffer;
+  logic [3:0]       word_slot;
+
+  assign word_slot = pop_start ? 4'd0 : word_count[3:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer <= '0;
+    end
+    else begin
+      if (pop_start || pop_data) begin
+        if (word_slot[0]) begin
+          buffer[word_slot[3:1]][31:0] <= word_value;
+        end
+        else begin
+          buffer[word_slot[3:1]][63:32] <= word_value;
+        end
+      end
+      if (result_accepted) begin
+        buffer[0][47:32] <= 16'(lookup_label);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_word <= '0;
+    end
+    else if (buffer_read) begin
+      buffer_word <= buffer[buffer_index];
+    end
+  end
+
+  // Lookup handshake. Only one lookup is in flight, and the result of a
+  // lookup whose cell was dropped meanwhile is thrown away.
+  logic lookup_in_flight;
+  logic cell_dropped;
+
+  assign lookup_request   = header_waiting && !lookup_pending;
+  assign lookup_index     = buffer[0][40:32];
+  assign lookup_in_flight = (lookup_pending && !lookup_valid) || lookup_grant;
+  assign cell_dropped     = drop_partial || drop_uncorrectable || drop_empty || drop_pool;
+  assign result_accepted  = lookup_valid && lookup_current && !cell_dropped && !pop_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_waiting <= 1'b0;
+      lookup_pending <= 1'b0;
+      lookup_current <= 1'b0;
+    end
+    else begin
+      lookup_pending <= lookup_in_flight;
+      if (pop_start) begin
+        header_waiting <= 1'b1;
+      end
+      else if (lookup_grant || cell_dropped) begin
+        header_waiting <= 1'b0;
+      end
+      if (lookup_grant && !cell_dropped && !pop_start) begin
+        lookup_current <= 1'b1;
+      end
+      else if (lookup_valid || cell_dropped || pop_start) begin
+        lookup_current <= 1'b0;
+      end
+    end
+  end
+
+  // Lookup result
+  logic [COUNT_BITS-1:0] mask_count;
+
+  always_comb begin
+    mask_count = '0;
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      mask_count = mask_count + COUNT_BITS'(lookup_mask[b]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_known      <= 1'b0;
+      entry_error       <= 1'b0;
+      entry_mask        <= '0;
+      destination_count <= '0;
+    end
+    else begin
+      if (result_accepted) begin
+        result_known      <= 1'b1;
+        entry_error       <= lookup_error;
+        entry_mask        <= lookup_mask;
+        destination_count <= mask_count;
+      end
+      else if (cell_dropped || pop_start || write_finished) begin
+        result_known <= 1'b0;
+      end
+    end
+  end
+
+  // Bank write
+  logic [8:0] cell_address;
+
+  assign write_finished = writing && write_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_request <= 1'b0;
+      writing       <= 1'b0;
+      cell_address  <= '0;
+    end
+    else begin
+      if (accept_cell) begin
+        write_request <= 1'b1;
+      end
+      else if (write_request && write_grant) begin
+        write_request <= 1'b0;
+        writing       <= 1'b1;
+        cell_address  <= write_cell;
+      end
+      else if (pool_lost) begin
+        write_request <= 1'b0;
+      end
+      else if (write_finished) begin
+        writing <= 1'b0;
+      end
+    end
+  end
+
+  // Enqueue
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enqueue_request <= 1'b0;
+      enqueue_cell    <= '0;
+      enqueue_mask    <= '0;
+    end
+    else if (write_finished) begin
+      enqueue_request <= 1'b1;
+      enqueue_cell    <= cell_address;
+      enqueue_mask    <= entry_mask;
+    end
+    else if (enqueue_accept) begin
+      enqueue_request <= 1'b0;
+    end
+  end
+
+  // Counter events
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_partial       <= 1'b0;
+      count_empty         <= 1'b0;
+      count_uncorrectable <= 1'b0;
+      count_pool          <= 1'b0;
+    end
+    else begin
+      count_partial       <= drop_partial;
+      count_empty         <= drop_empty;
+      count_uncorrectable <= drop_uncorrectable;
+      count_pool          <= drop_pool;
+    end
+  end
+
+  assign idle = word_count == 5'd0 && !lookup_pending && !header_waiting
+             && !write_request && !writing && !enqueue_request;
+
+endmodule
