@@ -204,7 +204,7 @@ Two frames must be at least one idle bit apart. The node that matches the node f
    * - 11
      - The previous access failed (its target was in reset, or it touched a control memory before initialization ended). Data is 0. This frame's operation was taken.
 
-After ring_rst_n the first reply of every node is status 01 with data 0. A write to a read-only register, or to an address that is not listed, is taken and ignored, and a read of an unlisted address returns 0.
+After ring_rst_n the first reply of every node is status 01 with data 0. The ring takes its first start bit on the third rising edge of ring_clk after ring_rst_n rises. A frame cut by ring_rst_n is not continued: ring_in must stay 0 until a new frame starts. Data and status leave most significant bit first. A write to a read-only register, or to an address that is not listed, is taken and ignored, and a read of an unlisted address returns 0.
 
 Register map
 ------------
@@ -386,7 +386,7 @@ Where several requests meet on one resource, the outcome is as follows.
    * - A ring write to a table entry while a lookup of it is in flight
      - The order is free. The lookup returns either the old or the new entry, never a mix.
    * - Scrubber write-back against a functional write to the same word
-     - The scrubber reads, corrects and writes back as one locked sequence. The functional write comes before or after it and is never lost.
+     - The scrubber's read, correction and write-back behave as one locked sequence. A write to the word between the read and the write-back cancels the write-back, so the functional write is never lost.
    * - Enqueue and dequeue of one beam in the same cycle
      - Both take effect. The queue length is exact.
    * - Two channels and one bank in one slot

@@ -147,13 +147,19 @@ reset_control synchronizes each reset pad into its own domain (assertion asynchr
    * - core_in_reset_ring
      - ring
      - core_reset_n asserted, through a sync_cell
-   * - fifo_reset_n
-     - both
-     - low only while core_rst_n and link_rst_n are both low. Clears the pointers and pointer synchronizers of every cdc_fifo.
+   * - fifo_reset_core_n, fifo_reset_link_n
+     - core, link
+     - low only while core_rst_n and link_rst_n are both low, released through a sync_cell in each domain. Clears the pointers and pointer synchronizers of every cdc_fifo.
+   * - core_reset_echo, link_reset_echo
+     - core, link
+     - a domain's own reset seen back from the far domain, so a FIFO writer that leaves reset last waits until its reader has stopped flushing
+   * - uplink_ready_reset_n
+     - link
+     - low at once while either core_rst_n or link_rst_n is low, released through a sync_cell. Clears every ulN_ready.
 
 A cdc_fifo never clears one side's pointer while the other side runs. When one domain alone is reset, the reader empties the FIFO by loading its read pointer from the synchronized write pointer every cycle until both sides are out of reset, and the writer pushes nothing in that time. The pointers stay consistent, and a FIFO seen by a running domain never changes except by a push or a pop.
 
-chip_control gives the datapath its own reset, datapath_reset_n. It is core_reset_n, and it also falls for 4 cycles at the end of memory BIST and on a queue memory restart. The register blocks and the ring's core side take core_reset_n. In test_mode datapath_reset_n is the core_rst_n pad.
+chip_control gives the datapath its own reset, datapath_reset_n. It is core_reset_n, and it also falls for 4 cycles at the end of memory BIST and on a queue memory restart. It rises one core cycle after core_reset_n, which the FIFO flush order counts on. The register blocks and the ring's core side take core_reset_n, and the core sides of uplink_rx and channel_tx take datapath_reset_n. In test_mode datapath_reset_n is the core_rst_n pad.
 
 Core interfaces
 ---------------
@@ -170,7 +176,7 @@ Uplink FIFO to cell assembler (per uplink)
      - Description
    * - fifo_data[33:0]
      - cdc_fifo
-     - {abort, start_of_cell, word[31:0]}. A word with abort set carries no data: the cell received so far on that uplink is incomplete and is dropped. word[0] of an abort word is 1 for a buffer overflow, word[1] for a sof inside a cell.
+     - {abort, start_of_cell, word[31:0]}. A word with abort set carries no data: the cell received so far on that uplink is incomplete and is dropped. word[0] of an abort word is 1 for a buffer overflow, word[1] for a sof inside a cell, word[2] for a nibble lost while the uplink was closed.
    * - fifo_valid
      - cdc_fifo
      - a word is at the output (first word falls through)
@@ -272,7 +278,7 @@ Matcher to queue manager
      - pop those beams' heads, any number in one cycle, each only while its head_valid is high
    * - read_done_cell[8:0], read_done
      - read_xbar
-     - a burst of that cell has ended: one reference less
+     - a burst of that cell has ended: one reference less. One per cycle, in channel order, after the bursts of a slot.
 
 Matcher and read crossbar to channels (per channel)
 
@@ -306,12 +312,15 @@ Control to the datapath
    * - uplink_accept[3:0]
      - chip_control
      - enable, initialization done, no BIST and pool above its reserve. Sent to uplink_rx through a sync_cell for ulN_ready.
+   * - uplink_open[3:0]
+     - chip_control
+     - enable, initialization done and no BIST. Nibbles that arrive while it is low are discarded, while a low uplink_accept alone is flow control.
    * - datapath_stop
      - mbist_ctrl
      - drain for BIST: no new lookups, writes, matches or scrub steps
    * - datapath_idle
      - chip_control
-     - every burst, lookup and enqueue has ended
+     - every burst, lookup and enqueue has ended: the AND of the idle outputs of the assemblers, conn_lookup, matcher, write_xbar, read_xbar and queue_manager
    * - init_done
      - chip_control
      - the table walk and the queue walk have ended
@@ -321,6 +330,11 @@ Control to the datapath
    * - counter events
      - each unit
      - one-cycle pulses into the register blocks, named as the counters of the interface document
+
+Timing between units
+--------------------
+
+The slot counter slot_phase[2:0] is the matcher's and goes to both crossbars and every bank. The matcher, the write crossbar and their neighbours follow the rules of the Matcher and crossbars document (Timing rules for the neighbours): a head, a free-list head or channel_ready may show its old value for a bounded number of cycles after the pulse that changes it, and the matcher leaves a matched beam out of the next two matching windows and a matched channel out of the next one. The lookup returns its result exactly 4 cycles after the grant, on one result bus shared by the four assemblers and qualified by each lookup_valid bit. A scrub request is held until its scrub_done pulse, with one address shared by the four memories.
 
 ECC
 ---
