@@ -61,7 +61,7 @@ module write_xbar (
     logic [3:0]      take;
     logic [3:0][2:0] take_bank;
     logic [7:0]      take_banks;
-    logic [3:0][1:0] take_source;
+    logic [7:0][1:0] take_source;
     logic            any_take;
     logic [1:0]      last_writer;
     logic [2:0]      last_bank;
