@@ -1,0 +1,204 @@
+Verification scripts
+====================
+
+Two short simulations of the chip top cell_switch cover what the sign-off testbench does not. The first runs the chip
+from power-up in four states and looks for an unknown value at a control output. The second shifts a pattern through
+the four scan chains of a stitched netlist. Both run with the kit's cell, pad and SRAM models (SRAMs with FUNCTIONAL
+defined), with every cell at zero delay because specify blocks are left out. The kit's Verilog models, UDPs included,
+are read as they are, so no cell models have to be made from the Liberty files. Each bench ends with a verdict line of
+its own, and each script exits with 0 when the check passed, 1 when it failed and 2 when it could not be run.
+
+Four-state run from power-up
+----------------------------
+
+``scripts/four_state_check`` runs ``tests/four_state_tb.sv`` on the RTL (``rtl/*.sv``) or, with ``--netlist``, on a
+netlist of cell_switch, which may be synthesized or written from a layout stage. The bench works as follows.
+
+#. Every input is at a known level from time 0, with test_mode and scan_en at 0.
+#. core_clk, link_clk and ring_clk run at 8.333, 10 and 40 ns, each starting at a phase drawn from the seed.
+#. The three resets are low together from time 0 to 640 ns, the minimum length of the interface, and rise together.
+#. Eight ring frames follow, listed below. They enable every uplink, write table entry 5 to beams 0 to 3 and let
+   channel n serve beam n.
+#. Once the table write has been sent, every uplink sends three one-cell frames to entry 5 at line rate, pausing
+   while ulN_ready is low. Every cell therefore leaves once on each channel.
+#. dlN_hold pulses high 24 times, at random times that are not aligned to any clock.
+#. The run ends 2,200 core cycles after the resets rise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Node, operation, address
+     - Expected reply
+   * - 1
+     - 0, read, 0x000 (identity)
+     - status 01 and data 0, the first reply after the ring reset
+   * - 2
+     - 0, write, 0x001 (uplink enable 0xF)
+     - status 01 with the identity read by frame 1, 0x4353 in bits 31:16 and 16 in bits 7:0
+   * - 3
+     - 10, write, 0x005 (beam mask 0x000F, label 0x155)
+     - status 01
+   * - 4 to 7
+     - 5 to 8, write, 0x000 (beam map of channel n, bit n)
+     - status 01
+   * - 8
+     - 10, no operation
+     - status 01 for the table write of frame 3, which shows that it came after initialization
+
+The rule
+~~~~~~~~
+
+A control output must read 0 or 1 at every sample point from the third rising edge of its clock after the resets
+rise. The reset synchronizer releases its domain at the second edge, and the domain's registers first run at the
+third. dlN_data is held to the same rule at every sample point where dlN_valid reads 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Clock
+     - Sample points
+   * - ulN_ready, dlN_valid, dlN_sof, dlN_clk, and dlN_data while dlN_valid is 1
+     - link_clk
+     - 2.5 and 7.5 ns after every rising edge, so both halves of dlN_clk are seen
+   * - ring_out
+     - ring_clk
+     - 10 and 30 ns after every rising edge
+
+A quiet chip would meet this rule, so the bench also fails unless the run reached its steps: at least 3,000 link and
+700 ring samples, at least 1,500 rising edges on every dlN_clk, ulN_ready high on every uplink with nibbles sent,
+the eight ring replies as listed, and a cell on every downlink. A stand-in queue manager holds no cell, so
+``--no-cells`` (``+no_cells``) drops the last condition while one is used.
+
+In the RTL the reset pads start low at time 0 without a falling edge, so no register is cleared before the first
+clock edge, and dlN_valid and dlN_sof read X until the first rising edge of link_clk. The netlists are known from
+time 0. Either way this lies before the checked window.
+
+Scan shift
+----------
+
+``scripts/scan_shift_check`` runs ``tests/scan_shift_tb.sv`` on a stitched netlist. Chain N enters on ulN_data[0] and
+leaves on dlN_data[0] through scan_out_mux. The bench holds test_mode and scan_en at 1, the resets high, link_clk and
+ring_clk low and every other input low, and it runs core_clk at 40 ns. The scan inputs are driven and the scan outputs
+sampled at the falling edge, 20 ns after the rising edge, as the shift constraints give. Every chain gets its own
+pattern, in this order:
+
+#. zeros, to flush every chain (the longest expected chain plus 16),
+#. a single one,
+#. 256 random bits,
+#. zeros, to bring the random bits out (the longest chain plus 16).
+
+A chain passes when the shifts between its one going in and coming out equal its expected length, and when every bit
+that comes out after the expected length equals the bit shifted in that many shifts earlier. The comparison is exact,
+so an unknown bit counts as a difference. The four measured lengths must then lie within one flop of each other.
+Because every chain has its own random bits, a link swapped between two chains shows as differing bits even where the
+lengths happen to match.
+
+The expected lengths come from the chain file that the scan stitching writes, ``build/flow/scan_chains.txt``, or as
+four numbers. The chain file has one line per chain, and ``#`` starts a comment:
+
+.. code-block:: text
+
+   # chain length first_flop last_flop
+   chain0 4103 u_core.gen_channel[0].u_channel.burst_taken$_DFFE_PP0P_ u_core.gen_uplink[0].u_assembler.buffer[91]$_DFFE_PP0P_
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Content
+   * - name
+     - chain0 to chain3, exactly one line each, chain N on ulN_data[0] and dlN_data[0]
+   * - length
+     - number of scan flops from the scan input to the scan output
+   * - first_flop, last_flop
+     - instance names as the netlist has them, without the Verilog escape. The script checks that both are in the
+       netlist.
+
+Note that a netlist whose nets are declared as wide vectors makes the shift run very slow, since every change of one
+bit wakes every reader of the vector. Four chains of 1,000 flops on vector nets took 37 s, against 0.5 s on scalar
+nets. Synthesis and the layout tool both write scalar nets.
+
+Running the checks
+------------------
+
+``scripts/checks.mk`` gives the targets below. Everything runs from the project root, the build files go to
+``build/checks/``, and the simulator command is the make variable SIM, which takes a file list after ``-f``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+   * - ``four-state``
+     - the four-state run on the RTL
+   * - ``four-state-netlist NETLIST=FILE``
+     - the four-state run on a netlist
+   * - ``scan-shift NETLIST=FILE CHAINS=FILE``
+     - the scan shift, CHAINS being the chain file (``build/flow/scan_chains.txt`` by default) or four lengths in quotes
+   * - ``scan-shift-example``
+     - the scan shift on the example netlist of tests/cases
+   * - ``check-faults``
+     - every check on its bad input, passing only when each of them fails there for the planted reason
+
+CHECK_SEED sets the seed (1 by default). EXTRA_RTL adds files to the RTL, such as a stand-in for a module whose RTL is
+not written yet, and implies ``--no-cells``, as NO_CELLS=1 does for a netlist made with one.
+
+Bad inputs
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input in tests/cases
+     - Required failure
+   * - four-state
+     - ``four_state_no_result_reset.patch``, applied to a copy of rtl/ in the build folder, which takes the reset
+       value off ring_node's result register
+     - status 1 with ring_out unknown, while the same run without the patch shows no unknown ring_out
+   * - scan shift
+     - ``scan_example_cut.v``, in which the third flop of chain 2 shifts its own output, as before stitching
+     - status 1, and the one never comes out of chain 2
+   * - scan shift
+     - ``scan_example_swapped.v``, in which chains 1 and 3 exchange their tails after the second flop
+     - status 1, and the bits of chain 1 differ
+
+``scan_example.v`` is the good input. It holds four chains of sg13g2_sdfrbp_1 (5, 5, 4 and 5 flops) between the
+chip's scan pads, on the link clock multiplexer and through the scan output multiplexers, and
+``scan_example_chains.txt`` describes them. The four-state fault does not need a passing RTL, because its reference
+run only has to be free of the planted fault.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - four-state on the RTL, seeds 1 to 3
+     - FAIL. dl0_data, dl1_data and dl2_data read X while valid, first at 15,145.8 ns (seed 1), in every cell read
+       from banks 4 to 7. In write_xbar, take_source has 4 entries (``logic [3:0][1:0]``) but is indexed by bank 0 to
+       7, so the route source of banks 4 to 7 is unknown and those banks are written with X.
+   * - four-state on the RTL with take_source widened to 8 entries in a build copy, seeds 1 to 3
+     - PASS, cells on all four downlinks (632 to 1,792 samples with dlN_valid high)
+   * - four-state on build/flow/synth.v, and on a netlist written from the detail placement (scan flops, chains open)
+     - PASS. Synthesis gives the out-of-range select a defined value, so the netlists show no unknown. The wrong
+       routing is then a functional fault, which this check does not see.
+   * - four-state on the RTL before the queue manager existed, with a stand-in of constant outputs
+     - PASS with ``--no-cells``, and also on a netlist synthesized from it
+   * - four-state with the bad patch, on the RTL and on a netlist synthesized from the patched RTL
+     - FAIL as required, ring_out unknown from 2,016.1 ns in the first reply of every node
+   * - scan shift on scan_example.v
+     - PASS, lengths 5, 5, 4 and 5
+   * - scan shift on scan_example_cut.v and scan_example_swapped.v
+     - FAIL as required
+   * - scan shift on a trial stitch of a synthesized netlist (16,411 flops, chains of 4,102 and 4,103)
+     - PASS in 2 s, and FAIL with one expected length off by one
+   * - scan shift on the placed netlist, whose chains are not stitched yet
+     - FAIL as expected, since the walking one comes out of no chain
+
+Every simulation took under 3 s. The stitched netlist of the flow and its chain file do not exist yet, so the scan
+shift has not been run on them. No run used SDF timing, a random start state or a routed netlist.

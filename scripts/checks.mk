@@ -1,0 +1,71 @@
+# Four-state run from power-up and scan shift through every chain, included by the top-level Makefile
+
+CHECKS_BUILD := build/checks
+CHECK_SEED ?= 1
+# Stand-in modules for RTL that does not exist yet, given on the command line
+EXTRA_RTL ?=
+# A stand-in queue manager holds no cell, so with one (or NO_CELLS=1 for a netlist made with one) no cell is
+# required to leave on the downlinks.
+NO_CELLS ?=
+four_state_cells = $(if $(or $(EXTRA_RTL),$(NO_CELLS)),--no-cells)
+NETLIST ?=
+CHAINS ?= build/flow/scan_chains.txt
+
+# The simulator command comes from tools/tools.mk.
+export SIM
+
+.PHONY: four-state four-state-netlist scan-shift scan-shift-example check-faults \
+        fault-four-state fault-scan-cut fault-scan-swapped
+
+four-state:
+	@scripts/four_state_check --seed $(CHECK_SEED) --build $(CHECKS_BUILD)/four_state_rtl $(addprefix --extra ,$(EXTRA_RTL)) \
+	  $(four_state_cells)
+
+four-state-netlist:
+	@scripts/four_state_check --netlist "$(NETLIST)" --seed $(CHECK_SEED) --build $(CHECKS_BUILD)/four_state_netlist \
+	  $(four_state_cells)
+
+scan-shift:
+	@scripts/scan_shift_check --netlist "$(NETLIST)" --chains "$(CHAINS)" --seed $(CHECK_SEED) --build $(CHECKS_BUILD)/scan_shift
+
+scan-shift-example:
+	@scripts/scan_shift_check --netlist tests/cases/scan_example.v --chains tests/cases/scan_example_chains.txt \
+	  --seed $(CHECK_SEED) --build $(CHECKS_BUILD)/scan_example
+
+# Bad inputs
+# Each check must end with status 1 and report the planted fault. A run that could not be made (status 2), or one
+# that fails for another reason, does not count. The same check on the good input must not report that fault, so
+# the four-state fault still counts while the RTL has faults of its own; the scan example must pass outright.
+define expect_failure
+	@mkdir -p $(CHECKS_BUILD)/faults
+	@$(2) > $(CHECKS_BUILD)/faults/$(1).log 2>&1; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q -e '$(3)' $(CHECKS_BUILD)/faults/$(1).log; then \
+	    echo "$(1): failed as it must ($$(grep -m 1 -e '$(3)' $(CHECKS_BUILD)/faults/$(1).log))"; \
+	  else echo "$(1): did not fail as it must (status $$status)"; tail -n 8 $(CHECKS_BUILD)/faults/$(1).log; exit 1; fi
+endef
+
+four_state_fault = ^four-state: ring_out unknown in
+
+fault-four-state:
+	@mkdir -p $(CHECKS_BUILD)/faults
+	@scripts/four_state_check $(addprefix --extra ,$(EXTRA_RTL)) $(four_state_cells) --seed $(CHECK_SEED) \
+	  --build $(CHECKS_BUILD)/faults/four_state_good > $(CHECKS_BUILD)/faults/four_state_good.log 2>&1; status=$$?; \
+	  if [ $$status -eq 2 ] || grep -q -e '$(four_state_fault)' $(CHECKS_BUILD)/faults/four_state_good.log; then \
+	    echo "four_state_good: status $$status, the good RTL cannot show the planted fault"; \
+	    tail -n 8 $(CHECKS_BUILD)/faults/four_state_good.log; exit 1; fi; \
+	  echo "four_state_good: $$(tail -n 1 $(CHECKS_BUILD)/faults/four_state_good.log), without the planted fault"
+	$(call expect_failure,four_state_no_result_reset,scripts/four_state_check --patch tests/cases/four_state_no_result_reset.patch \
+	  $(addprefix --extra ,$(EXTRA_RTL)) $(four_state_cells) --seed $(CHECK_SEED) \
+	  --build $(CHECKS_BUILD)/faults/four_state_no_result_reset,$(four_state_fault))
+
+fault-scan-cut: scan-shift-example
+	$(call expect_failure,scan_example_cut,scripts/scan_shift_check --netlist tests/cases/scan_example_cut.v \
+	  --chains tests/cases/scan_example_chains.txt --build $(CHECKS_BUILD)/faults/scan_example_cut,^scan chain 2: .*the walking one never came out)
+
+fault-scan-swapped: scan-shift-example
+	$(call expect_failure,scan_example_swapped,scripts/scan_shift_check --netlist tests/cases/scan_example_swapped.v \
+	  --chains tests/cases/scan_example_chains.txt --build $(CHECKS_BUILD)/faults/scan_example_swapped,^scan chain 1: .* bits differ)
+
+.NOTPARALLEL: check-faults
+check-faults: fault-four-state fault-scan-cut fault-scan-swapped
+	@echo "check-faults: every check failed on its bad input"
