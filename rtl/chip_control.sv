@@ -58,6 +58,18 @@ module chip_control #(
     // Scan needs the pad itself on every reset pin.
     assign datapath_reset_n = test_mode ? core_rst_n : datapath_reset_q;
 
+    // The link copy reads "in reset" for its two synchronizer cycles after a core reset, which
+    // must not set the sticky link reset bit.
+    logic [2:0] core_settled;
+
+    always_ff @(posedge clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            core_settled <= '0;
+        end else begin
+            core_settled <= {core_settled[1:0], 1'b1};
+        end
+    end
+
     // uplink acceptance
     logic pool_ready;
     logic walks_done;
@@ -81,7 +93,7 @@ module chip_control #(
             init_done           <= walks_done && !bist_running;
             datapath_idle       <= walks_done && &unit_idle;
             uplink_enable_clear <= restart;
-            chip_status         <= {link_in_reset_core, queue_memory_error, bist_running, init_done};
+            chip_status         <= {link_in_reset_core && core_settled[2], queue_memory_error, bist_running, init_done};
         end
     end
 
