@@ -27,6 +27,8 @@
     "rtl/pad_output.sv",
     "rtl/pad_vdd.sv",
     "rtl/pad_vss.sv",
+    "rtl/queue_list.sv",
+    "rtl/queue_manager.sv",
     "rtl/read_xbar.sv",
     "rtl/register_ring.sv",
     "rtl/reset_control.sv",
@@ -103,7 +105,8 @@
       "+test=reset_core +seed=8",
       "+test=reset_ring +seed=9",
       "+test=bist +seed=10",
-      "+test=broadcast +seed=11"
+      "+test=broadcast +seed=11",
+      "+test=reset_core +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -21,7 +21,7 @@ The plan was reviewed twice against the requirements by reading it and working c
      - high
      - A core reset cleared only the FIFO read pointer, so stale words were popped as a cell, and a link reset made an empty FIFO look full.
      - Pointers are cleared only while both resets are low. A one-side reset empties the FIFO by loading the read pointer from the synchronized write pointer.
-     - bench run test=resets, unit bench cdc_fifo_tb
+     - bench runs test=reset_link and test=reset_core, unit bench cdc_fifo_tb
    * - R3
      - high
      - A multicast head in one bank, accepted by four channels in one iteration, put four bursts on one bank in one slot.
@@ -41,7 +41,7 @@ The plan was reviewed twice against the requirements by reading it and working c
      - high
      - A core reset cleared a ring read's reply while its acknowledge was in flight, and a ring reset let a half-captured write reach entry 0.
      - Registers of an open handshake are cleared only when the far side closes it. A handshake that meets a reset returns the error status.
-     - ring unit bench, bench run test=resets
+     - ring unit bench, bench runs test=reset_core and test=reset_ring
    * - R7
      - high
      - Macro input hold at the slow corner (A_DIN 1.04 ns) exceeded a flop's clock-to-output, about 0.74 ns short on 584 pins.
@@ -56,7 +56,7 @@ The plan was reviewed twice against the requirements by reading it and working c
      - medium
      - After power-up the uplinks opened onto a table of random contents.
      - The walk writes every entry empty, and per-uplink enable bits cleared by reset gate ulN_ready.
-     - bench run test=resets
+     - bench run test=reset_core
    * - R10
      - medium
      - At 24 beams the label has 2 bits, so connections share labels.
@@ -96,7 +96,7 @@ The plan was reviewed twice against the requirements by reading it and working c
      - high
      - A link reset asserted asynchronously into core logic that kept running, which could lose a cell or a reference count.
      - Logic that keeps running sees other domains' resets only through synchronizers, in assertion and in release. Only ulN_ready is forced low at once.
-     - bench run test=resets
+     - bench run test=reset_link, unit bench cdc_fifo_tb
    * - S3
      - high
      - An uncorrectable error in a descriptor or reference count word had no defined action, so lists could cross or hang.
@@ -106,7 +106,7 @@ The plan was reviewed twice against the requirements by reading it and working c
      - medium
      - A table write accepted after reset was erased by the initialization walk.
      - Table accesses before initialization ends return the error status and do nothing, and the scrubber waits for the walk.
-     - bench run test=resets
+     - bench run test=reset_core
    * - S5
      - medium
      - Scan capture was timed in no mode, so hold between the core tree and the link tree behind its mux went unchecked.

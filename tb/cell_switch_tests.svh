@@ -1,0 +1,1270 @@
+// Runs of the cell switch testbench, included into the class of cell_switch_tb
+
+    task automatic traffic_unicast(int cells, int gap = 0);
+      for (int u = 0; u < 4; u++) begin
+        traffic_entries[u].delete();
+        for (int b = 0; b < num_beams; b++)
+          traffic_entries[u].push_back(unicast_entry(b));
+        traffic_left[u] = cells;
+      end
+      traffic_gap = gap;
+    endtask
+
+    task automatic traffic_stop();
+      for (int u = 0; u < 4; u++)
+        traffic_left[u] = 0;
+    endtask
+
+    // wait until nothing is left to send and the channels have been silent
+    task automatic wait_settled(int timeout_us, string phase);
+      realtime limit;
+      wait_sent(timeout_us);
+      limit = $realtime + timeout_us * 1000.0;
+      while (model.pending_served() > 0 && $realtime - last_delivery < 8000.0) begin
+        #500.0;
+        if ($realtime > limit) begin
+          fail($sformatf("%s: channels still busy after %0d us", phase, timeout_us));
+          break;
+        end
+      end
+      #2000.0;
+      for (int b = 0; b < num_beams; b++)
+        if (model.beam_served(b))
+          model.close_pending(b);
+    endtask
+
+    task automatic standard_setup();
+      start_chip();
+      write_unicast_entries();
+      write_default_maps();
+      enable_uplinks(4'hF);
+    endtask
+
+    // a short unicast run in which every count must be exact
+    task automatic exact_traffic(int cells, string phase);
+      counter_snapshot start_counts;
+      snapshot_now(start_counts);
+      model.clear_counts();
+      model.allow_skips = 0;
+      traffic_unicast(cells);
+      wait_delivered(200, phase);
+      check_counters_exact(start_counts, phase);
+    endtask
+
+    // a short unicast run checked by the scoreboard alone
+    task automatic delivered_traffic(int cells, string phase);
+      model.allow_skips = 0;
+      traffic_unicast(cells);
+      wait_delivered(200, phase);
+      last_counts_valid = 0;
+    endtask
+
+    task automatic poll_status(input int bit_index, input int timeout_us, output bit seen);
+      bit [31:0] value;
+      realtime limit;
+      limit = $realtime + timeout_us * 1000.0;
+      seen = 0;
+      while ($realtime < limit) begin
+        ring_read(NODE_CHIP, 2, value);
+        if (value[bit_index]) begin
+          seen = 1;
+          return;
+        end
+      end
+    endtask
+
+    function automatic int ceiling(real value);
+      int whole;
+      whole = $rtoi(value);
+      if (whole < value)
+        whole++;
+      return whole;
+    endfunction
+
+    // sustained line rate on all uplinks, no channel oversubscribed
+    task automatic test_workload();
+      int cells_per_uplink;
+      counter_snapshot start_counts;
+      realtime release_time;
+      realtime last_end;
+      real worst;
+      int figure;
+
+      if (!$value$plusargs("cells=%d", cells_per_uplink))
+        cells_per_uplink = 100;
+      start_chip();
+      write_unicast_entries();
+      write_default_maps();
+      snapshot_now(start_counts);
+      model.clear_counts();
+
+      // groups of eight cells, each uplink on its own channel, a new permutation per group
+      for (int k = 0; k < cells_per_uplink; k += 8) begin
+        int permutation[4];
+        for (int i = 0; i < 4; i++)
+          permutation[i] = i;
+        for (int i = 3; i > 0; i--) begin
+          int j;
+          int swap;
+          j = rng.below(i + 1);
+          swap = permutation[i];
+          permutation[i] = permutation[j];
+          permutation[j] = swap;
+        end
+        for (int j = k; j < k + 8 && j < cells_per_uplink; j++)
+          for (int u = 0; u < 4; u++) begin
+            int channel;
+            int beams_here;
+            channel = permutation[u];
+            beams_here = (num_beams - channel + 3) / 4;
+            void'(send_cell(u, unicast_entry(channel + 4 * rng.below(beams_here))));
+          end
+      end
+
+      // the channels start with a backlog of about five cells, so they never run dry
+      set_holds(1);
+      measuring = 1;
+      enable_uplinks(4'hF);
+      while (tx_cells[0] < 5)
+        #100.0;
+      release_time = $realtime;
+      set_holds(0);
+      wait_sent(400);
+      last_end = $realtime;
+      wait_delivered(200, "workload");
+      measuring = 0;
+
+      worst = 0;
+      for (int u = 0; u < 4; u++) begin
+        int n;
+        real mean;
+        n = uplink_start_times[u].size();
+        if (n < 20) begin
+          fail($sformatf("uplink %0d sent only %0d cells", u, n));
+          continue;
+        end
+        mean = (uplink_start_times[u][n - 1] - uplink_start_times[u][4]) / (n - 5) / core_period_ns;
+        note($sformatf("uplink %0d: %0d cells, mean interval %0.2f core cycles", u, n - 4, mean));
+        if (mean > worst)
+          worst = mean;
+      end
+      for (int c = 0; c < 4; c++) begin
+        realtime first;
+        realtime last;
+        int n;
+        real mean;
+        n = 0;
+        for (int i = 0; i < channel_sof_times[c].size(); i++)
+          if (channel_sof_times[c][i] >= release_time + 3 * 1280.0 && channel_sof_times[c][i] <= last_end) begin
+            if (n == 0)
+              first = channel_sof_times[c][i];
+            last = channel_sof_times[c][i];
+            n++;
+          end
+        if (n < 20) begin
+          fail($sformatf("channel %0d sent only %0d cells in the steady window", c, n));
+          continue;
+        end
+        mean = (last - first) / (n - 1) / core_period_ns;
+        note($sformatf("channel %0d: %0d cells, mean interval %0.2f core cycles", c, n, mean));
+        if (mean > worst)
+          worst = mean;
+      end
+      figure = ceiling(worst - 0.000001);
+      $display("FIGURE cell_interval_cycles %0d", figure);
+      check(figure <= 154, $sformatf("largest mean interval %0.2f core cycles is above 154", worst));
+      check_counters_exact(start_counts, "workload");
+    endtask
+
+    // multicast: two beams on one channel, one beam on two channels
+    task automatic test_multicast();
+      int beam_a = 5;
+      int beam_b = 1;
+      bit [31:0] maps[4];
+      int indices[$];
+      bit [31:0] masks[$];
+      bit [31:0] labels[$];
+      counter_snapshot start_counts;
+      int a_before;
+
+      start_chip();
+      maps[0] = (1 << 0) | (1 << 1) | (1 << 2) | (1 << beam_a);
+      maps[1] = (1 << 4) | (1 << beam_a) | (1 << 6) | (1 << 7);
+      maps[2] = 32'hF00;
+      maps[3] = (1 << 3) | (model.beam_mask_all() & ~32'hFFF);
+      write_maps(maps);
+      write_limits(1023);
+
+      indices = '{40, 41, 42, 43, 44, 45, 46, 47};
+      masks = '{1 << beam_a, 1 << beam_b, (1 << beam_a) | (1 << beam_b), 32'h6, 32'h111 | 32'h8,
+                model.beam_mask_all(), (1 << beam_a) | (1 << 6), (1 << 2) | (1 << beam_b) | (1 << beam_a)};
+      for (int i = 0; i < 8; i++) begin
+        bit [31:0] mask;
+        mask = rng.next() & model.beam_mask_all();
+        if (mask == 0)
+          mask = 1 << 9;
+        indices.push_back(48 + i);
+        masks.push_back(mask);
+      end
+      foreach (indices[i])
+        labels.push_back(rng.next());
+      write_entries(indices, masks, labels);
+      enable_uplinks(4'hF);
+      snapshot_now(start_counts);
+      model.clear_counts();
+
+      // mixed fan-outs, holds toggling on channels 1 and 3
+      traffic_entries[0] = '{40, 43, 46};
+      traffic_entries[1] = '{41, 42, 43};
+      traffic_entries[2] = '{42, 44, 47};
+      traffic_entries[3] = '{45, 48, 49, 50, 51, 52, 53, 54, 55};
+      traffic_gap = 60;
+      traffic_idle = 5;
+      for (int u = 0; u < 4; u++)
+        traffic_left[u] = 16;
+      hold_toggling = 1;
+      fork
+        while (hold_toggling) begin
+          #(200.0 + rng.below(3000));
+          if (hold_toggling) begin
+            set_hold(1, !dl_hold_drive[1]);
+            set_hold(3, rng.below(2));
+          end
+        end
+      join_none
+      wait_sent(400);
+      hold_toggling = 0;
+      #4000.0;
+      set_holds(0);
+      wait_delivered(400, "multicast mix");
+
+      // beam A on channels 0 and 1 while beam B keeps channel 0 busy: A must still flow with channel 1 held
+      traffic_gap = 0;
+      traffic_idle = 0;
+      traffic_entries[0] = '{40};
+      traffic_entries[1] = '{41};
+      traffic_entries[2] = '{42};
+      traffic_left[0] = 20;
+      traffic_left[1] = 20;
+      traffic_left[2] = 12;
+      #10000.0;
+      set_hold(1, 1);
+      a_before = beam_deliveries[beam_a];
+      #15000.0;
+      check(beam_deliveries[beam_a] > a_before + 2,
+            $sformatf("beam %0d got %0d copies in 15 us with channel 1 held, channel 0 serves it too", beam_a,
+                      beam_deliveries[beam_a] - a_before));
+      set_hold(1, 0);
+      wait_delivered(400, "one beam on two channels");
+      check_counters_exact(start_counts, "multicast");
+    endtask
+
+    // queue limits: limit 0, a beam no channel serves, oversubscription
+    task automatic test_oversub();
+      bit [31:0] maps[4];
+      counter_snapshot start_counts;
+      counter_snapshot middle;
+      bit [31:0] value;
+      int indices[$];
+      bit [31:0] masks[$];
+      bit [31:0] labels[$];
+
+      start_chip();
+      write_unicast_entries();
+      for (int c = 0; c < 4; c++)
+        maps[c] = default_map(c);
+      maps[2] &= ~(32'd1 << 2);
+      write_maps(maps);
+      write_limit(0, 8);
+      write_limit(1, 0);
+      write_limit(2, 3);
+      write_limit(4, 16);
+      write_limit(8, 20);
+      indices = '{60, 61, 62, 63, 64};
+      masks = '{1 << 1, (1 << 1) | (1 << 5), 1 << 2, (1 << 0) | (1 << 4), (1 << 0) | (1 << 8)};
+      labels = '{11, 12, 13, 14, 15};
+      write_entries(indices, masks, labels);
+      enable_uplinks(4'hF);
+      snapshot_now(start_counts);
+      model.clear_counts();
+      model.allow_skips = 1;
+
+      // exact drops: limit 0 on beam 1, three cells kept for beam 2 that nobody serves
+      for (int i = 0; i < 10; i++)
+        void'(send_cell(0, 60));
+      for (int i = 0; i < 6; i++)
+        void'(send_cell(0, 61));
+      for (int i = 0; i < 9; i++)
+        void'(send_cell(1, 62, 0, 20));
+      wait_sent(100);
+      model.close_pending(1);
+      wait_delivered(100, "limit 0");
+      middle = new();
+      read_counters(middle, 1, 0, 1, 1, 0);
+      check(middle.length[2] == 3, $sformatf("beam 2 (limit 3, no channel) holds %0d descriptors", middle.length[2]));
+      check(delta(middle.skips[1], start_counts.skips[1]) == 16, $sformatf("beam 1 (limit 0) skips %0d, expected 16", delta(middle.skips[1], start_counts.skips[1])));
+      check(delta(middle.skips[2], start_counts.skips[2]) == 6, $sformatf("beam 2 skips %0d, expected 6", delta(middle.skips[2], start_counts.skips[2])));
+      check(delta(middle.uplink[0][UPLINK_LIMIT], start_counts.uplink[0][UPLINK_LIMIT]) == 10,
+            $sformatf("uplink 0 limit drops %0d, expected 10", delta(middle.uplink[0][UPLINK_LIMIT], start_counts.uplink[0][UPLINK_LIMIT])));
+      check(delta(middle.uplink[1][UPLINK_LIMIT], start_counts.uplink[1][UPLINK_LIMIT]) == 6,
+            $sformatf("uplink 1 limit drops %0d, expected 6", delta(middle.uplink[1][UPLINK_LIMIT], start_counts.uplink[1][UPLINK_LIMIT])));
+
+      // four uplinks at line rate into channel 0
+      for (int u = 0; u < 4; u++) begin
+        traffic_entries[u] = '{63, 64, unicast_entry(0), unicast_entry(4), unicast_entry(8)};
+        traffic_left[u] = 24;
+      end
+      traffic_gap = 0;
+      for (int k = 0; k < 3; k++) begin
+        #12000.0;
+        ring_read(NODE_BEAMS, 'h40 + 0, value);
+        check(value <= 8, $sformatf("beam 0 length %0d above its limit 8", value));
+        ring_read(NODE_BEAMS, 'h40 + 4, value);
+        check(value <= 16, $sformatf("beam 4 length %0d above its limit 16", value));
+        ring_read(NODE_BEAMS, 'h40 + 8, value);
+        check(value <= 20, $sformatf("beam 8 length %0d above its limit 20", value));
+      end
+      wait_settled(400, "oversubscription");
+
+      // beam 2 gets a channel: exactly the first three cells sent to it leave
+      model.allow_skips = 0;
+      maps[3] |= 32'd1 << 2;
+      write_maps(maps);
+      while (model.delivered[2] < 3 && $realtime - last_delivery < 20000.0)
+        #1000.0;
+      #5000.0;
+      check(model.delivered[2] == 3, $sformatf("beam 2 delivered %0d cells after it got a channel, expected 3", model.delivered[2]));
+      model.close_pending(2);
+      check_counters_conserved(start_counts, "oversubscription");
+      ring_write(NODE_BEAMS, 'h80 + 1, 1);
+      ring_read(NODE_BEAMS, 'h80 + 1, value);
+      check(value == 0, $sformatf("beam 1 skips read %0d after a write", value));
+      last_counts_valid = 0;
+    endtask
+
+    // backpressure: holds, full buffer, ready ignored, descriptor reserve
+    task automatic watch_first_low();
+      cells_at_first_low = -1;
+      watch_ready = 1;
+      fork
+        while (watch_ready) begin
+          @(negedge link_clk);
+          #1.0;
+          if (cells_at_first_low < 0)
+            for (int u = 0; u < 4; u++)
+              if (!ready_seen[u] && cells_at_first_low < 0)
+                cells_at_first_low = tx_cells[0] + tx_cells[1] + tx_cells[2] + tx_cells[3];
+        end
+      join_none
+    endtask
+
+    task automatic test_backpressure();
+      counter_snapshot start_counts;
+      int start_cells;
+      int threshold;
+      int ignore_first[4];
+      bit [31:0] maps[4];
+      realtime limit;
+      counter_snapshot end_counts;
+      int cuts;
+      int dropped;
+      int lost;
+      int pool;
+
+      standard_setup();
+      write_limits(1023);
+      start_counts = new();
+      model.clear_counts();
+
+      // holds toggled at random on every channel
+      hold_toggling = 1;
+      fork
+        while (hold_toggling) begin
+          #(50.0 + rng.below(2000));
+          if (hold_toggling)
+            set_hold(rng.below(4), rng.below(2));
+        end
+      join_none
+      traffic_unicast(25);
+      wait_sent(300);
+      hold_toggling = 0;
+      set_holds(0);
+      wait_delivered(300, "holds");
+
+      // the buffer fills with every channel held: ready falls only with fewer than 12 cells free
+      set_holds(1);
+      start_cells = tx_cells[0] + tx_cells[1] + tx_cells[2] + tx_cells[3];
+      watch_first_low();
+      traffic_unicast(150);
+      limit = $realtime + 200000.0;
+      while ((ready_seen[0] || ready_seen[1] || ready_seen[2] || ready_seen[3]) && $realtime < limit)
+        #1000.0;
+      #5000.0;
+      watch_ready = 0;
+      check(cells_at_first_low >= 0, "ready never fell with the buffer full");
+      check(cells_at_first_low < 0 || cells_at_first_low - start_cells >= 501,
+            $sformatf("ready fell after %0d cells, while at least 12 of 512 buffer cells were still free", cells_at_first_low - start_cells));
+      note($sformatf("buffer full: ready fell after %0d cells, up to %0d nibbles sent after it", cells_at_first_low - start_cells,
+                     max_nibbles_after_low[0]));
+      check(max_nibbles_after_low[0] == READY_CREDIT, "the driver never used the 16 nibbles after ready fell");
+
+      // beyond the 16 nibbles: a decoder that ignores ready may lose whole cells, never a cell sent before
+      model.allow_skips = 1;
+      for (int u = 0; u < 4; u++) begin
+        ignore_first[u] = (tx_current[u] != null) ? tx_current[u].sent_cell.number : next_sequence[u];
+        honour_ready[u] = 0;
+      end
+      traffic_unicast(8);
+      wait_sent(200);
+      for (int u = 0; u < 4; u++)
+        honour_ready[u] = 1;
+      for (int c = 0; c < 4; c++) begin
+        set_hold(c, 0);
+        #2000.0;
+      end
+      wait_settled(400, "buffer full");
+      for (int u = 0; u < 4; u++)
+        check(model.cells_lost_before(u, ignore_first[u]) == 0,
+              $sformatf("uplink %0d lost %0d cells that were sent while ready was honoured", u, model.cells_lost_before(u, ignore_first[u])));
+      check_counters_conserved(start_counts, "buffer full and ready ignored", 0);
+      delivered_traffic(8, "after overflow");
+
+      // the descriptor reserve: sixteen copies a cell on beams that no channel serves
+      for (int c = 0; c < 4; c++)
+        maps[c] = 0;
+      write_maps(maps);
+      write_entry(70, model.beam_mask_all(), 70);
+      snapshot_now(start_counts);
+      model.clear_counts();
+      start_cells = tx_cells[0] + tx_cells[1] + tx_cells[2] + tx_cells[3];
+      watch_first_low();
+      for (int u = 0; u < 4; u++) begin
+        traffic_entries[u] = '{70};
+        traffic_left[u] = 20;
+      end
+      #40000.0;
+      watch_ready = 0;
+      threshold = (1024 - 8 * num_beams) / num_beams + 1;
+      check(cells_at_first_low >= 0, "ready never fell with the descriptor pool nearly empty");
+      check(cells_at_first_low < 0 || cells_at_first_low - start_cells >= threshold,
+            $sformatf("ready fell after %0d cells of %0d copies, the reserve allows %0d", cells_at_first_low - start_cells, num_beams, threshold));
+      traffic_stop();
+      cuts = 0;
+      for (int u = 0; u < 4; u++)
+        if (abort_uplink(u, $realtime) > 0)
+          cuts++;
+      check_counters_exact(start_counts, "descriptor reserve");
+
+      // ready ignored with the descriptors short: cells are dropped whole and counted as pool
+      start_counts = last_counts;
+      for (int u = 0; u < 4; u++) begin
+        honour_ready[u] = 0;
+        traffic_entries[u] = '{70};
+        traffic_left[u] = 4;
+      end
+      wait_sent(100);
+      #5000.0;
+      for (int u = 0; u < 4; u++)
+        honour_ready[u] = 1;
+      end_counts = new();
+      read_counters(end_counts, 1, 0, 0, 1, 0);
+      last_counts_valid = 0;
+      dropped = model.pending_count(0) - end_counts.length[0];
+      lost = 0;
+      pool = 0;
+      for (int u = 0; u < 4; u++) begin
+        pool += delta(end_counts.uplink[u][UPLINK_POOL], start_counts.uplink[u][UPLINK_POOL]);
+        lost += delta(end_counts.uplink[u][UPLINK_POOL], start_counts.uplink[u][UPLINK_POOL]) +
+                delta(end_counts.uplink[u][UPLINK_PARTIAL], start_counts.uplink[u][UPLINK_PARTIAL]);
+      end
+      for (int b = 1; b < num_beams; b++)
+        check(end_counts.length[b] == end_counts.length[0],
+              $sformatf("beam %0d holds %0d descriptors, beam 0 %0d, with every cell sent to all beams", b, end_counts.length[b], end_counts.length[0]));
+      check(pool >= 1, $sformatf("no pool drop with 16 cells of %0d copies sent past ready", num_beams));
+      check(lost >= dropped && lost <= dropped + cuts,
+            $sformatf("%0d cells dropped with the descriptors short, pool and partial counters give %0d", dropped, lost));
+      note($sformatf("descriptors short: %0d cells dropped, %0d counted as pool", dropped, pool));
+    endtask
+
+    // malformed frames: sof inside a cell, short last cells, empty masks
+    task automatic test_malformed();
+      counter_snapshot start_counts;
+      int positions[$];
+      bit [31:0] value;
+
+      standard_setup();
+      write_entry(80, 0, 80);
+      snapshot_now(start_counts);
+      model.clear_counts();
+
+      for (int u = 0; u < 4; u++) begin
+        positions = '{1, 8, 63, 88, 120, 127};
+        positions.push_back(2 + rng.below(125));
+        positions.push_back(2 + rng.below(125));
+        for (int i = positions.size() - 1; i > 0; i--) begin
+          int j;
+          int swap;
+          j = rng.below(i + 1);
+          swap = positions[i];
+          positions[i] = positions[j];
+          positions[j] = swap;
+        end
+        void'(send_cell(u, unicast_entry(rng.below(num_beams))));
+        void'(send_cell(u, unicast_entry(rng.below(num_beams))));
+        send_cut(u, unicast_entry(rng.below(num_beams)), positions[0]);
+        void'(send_cell(u, unicast_entry(rng.below(num_beams))));
+        void'(send_cell(u, unicast_entry(rng.below(num_beams))));
+        void'(send_cell(u, unicast_entry(rng.below(num_beams)), 0, 0, 0, 0));
+        send_cut(u, unicast_entry(rng.below(num_beams)), positions[1], 0);
+        void'(send_cell(u, unicast_entry(rng.below(num_beams))));
+        send_cut(u, unicast_entry(rng.below(num_beams)), positions[2]);
+        send_cut(u, unicast_entry(rng.below(num_beams)), positions[3]);
+        void'(send_cell(u, unicast_entry(rng.below(num_beams))));
+        void'(send_cell(u, 80));
+        void'(send_cell(u, unicast_entry(rng.below(num_beams)), 0, 0, 30));
+        void'(send_cell(u, unicast_entry(rng.below(num_beams)), 0, 3, 20));
+        void'(send_cell(u, unicast_entry(rng.below(num_beams)), 0, 0, 20, 0));
+        void'(send_cell(u, unicast_entry(rng.below(num_beams)), 0, 0, 20, 0));
+        void'(send_cell(u, unicast_entry(rng.below(num_beams)), 0, 0, 20, 0));
+        send_cut(u, unicast_entry(rng.below(num_beams)), positions[4], 1, 30);
+        void'(send_cell(u, unicast_entry(rng.below(num_beams))));
+        send_cut(u, unicast_entry(rng.below(num_beams)), positions[5], 1);
+        void'(send_cell(u, 80, 0, 0, 0, 1));
+        void'(send_cell(u, unicast_entry(rng.below(num_beams)), 0, 0, 0, 0));
+        send_cut(u, unicast_entry(rng.below(num_beams)), positions[6], 0);
+        void'(send_cell(u, unicast_entry(rng.below(num_beams))));
+        send_cut(u, unicast_entry(rng.below(num_beams)), positions[7], 1);
+        void'(send_cell(u, unicast_entry(rng.below(num_beams))));
+        void'(send_cell(u, unicast_entry(rng.below(num_beams))));
+      end
+      wait_delivered(300, "malformed");
+      check_counters_exact(start_counts, "malformed");
+
+      // any write clears a counter, and only that one
+      ring_write(NODE_UPLINK + 0, UPLINK_PARTIAL, 32'h1234);
+      ring_write(NODE_UPLINK + 2, UPLINK_EMPTY, 0);
+      ring_write(NODE_CHANNEL + 1, 1, 32'hFFFF);
+      ring_read(NODE_UPLINK + 0, UPLINK_PARTIAL, value);
+      check(value == 0, $sformatf("uplink 0 partial counter reads %0d after a write", value));
+      ring_read(NODE_UPLINK + 2, UPLINK_EMPTY, value);
+      check(value == 0, $sformatf("uplink 2 empty counter reads %0d after a write", value));
+      ring_read(NODE_CHANNEL + 1, 1, value);
+      check(value == 0, $sformatf("channel 1 cells counter reads %0d after a write", value));
+      ring_read(NODE_UPLINK + 0, UPLINK_CELLS, value);
+      check(value == last_counts.uplink[0][UPLINK_CELLS], $sformatf("uplink 0 cells counter reads %0d after another counter was cleared", value));
+      last_counts_valid = 0;
+    endtask
+
+    // memory errors injected through node 12
+    function automatic bit [31:0] inject_word(int memory, int first, int second, bit two);
+      return (32'd1 << 31) | (two << 24) | (second << 16) | (first << 8) | memory;
+    endfunction
+
+    task automatic read_ecc(counter_snapshot snapshot);
+      read_counters(snapshot, 0, 0, 0, 0, 1);
+    endtask
+
+    task automatic queue_restart(int memory, int first, int second);
+      bit seen;
+      bit [31:0] value;
+      counter_snapshot ecc_before;
+      counter_snapshot ecc_after;
+      realtime armed;
+
+      ecc_before = new();
+      read_ecc(ecc_before);
+      ring_write(NODE_CHIP, 2, 32'h4);
+      model.allow_skips = 1;
+      model.clear_counts();
+      for (int u = 0; u < 4; u++) begin
+        traffic_entries[u].delete();
+        for (int b = 0; b < num_beams; b++)
+          traffic_entries[u].push_back(unicast_entry(b));
+        traffic_entries[u].push_back(95);
+        traffic_left[u] = -1;
+      end
+      #10000.0;
+      armed = $realtime;
+      last_counts_valid = 0;
+      ring_write(NODE_ECC, 0, inject_word(memory, first, second, 1));
+      downlink_cut_allowed = 1;
+      poll_status(2, 400, seen);
+      check(seen, $sformatf("no queue memory restart after a double error in memory %0d", memory));
+      for (int u = 0; u < 4; u++)
+        ready_forbidden[u] = 1;
+      traffic_stop();
+      for (int u = 0; u < 4; u++)
+        void'(abort_uplink(u, armed));
+      ring_read(NODE_CHIP, 1, value);
+      check(value[3:0] == 0, $sformatf("uplink enables read %h after the queue memory restart", value[3:0]));
+      wait_init_done(100);
+      ring_read(NODE_CHANNEL + 0, 0, value);
+      check(value == model.beam_map[0], $sformatf("channel 0 map reads %08h after the restart, written %08h", value, model.beam_map[0]));
+      ecc_after = new();
+      read_ecc(ecc_after);
+      check(delta(ecc_after.ecc[4 + memory], ecc_before.ecc[4 + memory]) >= 1,
+            $sformatf("uncorrectable counter of memory %0d did not count", memory));
+      #3000.0;
+      downlink_quiet = 1;
+      downlink_cut_allowed = 0;
+      for (int c = 0; c < 4; c++)
+        rx_position[c] = 0;
+      #5000.0;
+      model.flush_all();
+      ring_write(NODE_CHIP, 2, 32'h4);
+      ring_read(NODE_CHIP, 2, value);
+      check(value[2] == 0, "restart status bit does not clear");
+      write_unicast_entries();
+      write_entry(95, 32'h3 << 6, 95);
+      enable_uplinks(4'hF);
+      model.allow_skips = 0;
+      if (memory == 3)
+        exact_traffic(8, $sformatf("after the restart of memory %0d", memory));
+      else
+        delivered_traffic(8, $sformatf("after the restart of memory %0d", memory));
+    endtask
+
+    task automatic test_ecc();
+      counter_snapshot start_counts;
+      counter_snapshot ecc_before;
+      counter_snapshot ecc_after;
+      bit [31:0] value;
+      bit [31:0] expected;
+      realtime limit;
+
+      standard_setup();
+      write_entry(95, 32'h3 << 6, 95);
+      ring_write(NODE_ECC, 9, 64 << 4);
+      snapshot_now(start_counts);
+      ecc_before = new();
+      read_ecc(ecc_before);
+      model.clear_counts();
+
+      // one bit flipped in a table entry: corrected on every lookup
+      ring_write(NODE_ECC, 0, inject_word(0, 4, 0, 0));
+      ring_read(NODE_ECC, 0, value);
+      check(value[31], "inject register not armed after the write");
+      write_entry(100, 32'd1 << 6, 300);
+      ring_read(NODE_ECC, 0, value);
+      check(!value[31], "inject register still armed after the table write");
+      for (int i = 0; i < 5; i++)
+        void'(send_cell(0, 100));
+      wait_delivered(100, "single table error");
+      ecc_after = new();
+      read_ecc(ecc_after);
+      check(delta(ecc_after.ecc[0], ecc_before.ecc[0]) == 5,
+            $sformatf("table corrected counter %0d after 5 lookups of a single error", delta(ecc_after.ecc[0], ecc_before.ecc[0])));
+      check(delta(ecc_after.ecc[4], ecc_before.ecc[4]) == 0, "table uncorrectable counter moved on a single error");
+      ring_read(NODE_TABLE, 100, value);
+      expected = model.entry_word(32'd1 << 6, 300);
+      check(value[25:0] == expected[25:0] && value[30] && !value[31],
+            $sformatf("table entry 100 reads %08h with one bit flipped, expected %08h and bit 30", value, expected | (1 << 30)));
+
+      // two bits flipped: the entry is uncorrectable and its cells are dropped
+      ring_write(NODE_ECC, 0, inject_word(0, 3, 17, 1));
+      write_entry(101, 32'd1 << 7, 301);
+      model.table_bad[101] = 1;
+      for (int i = 0; i < 4; i++)
+        void'(send_cell(1, 101));
+      wait_delivered(100, "double table error");
+      ecc_after = new();
+      read_ecc(ecc_after);
+      check(delta(ecc_after.ecc[4], ecc_before.ecc[4]) == 4,
+            $sformatf("table uncorrectable counter %0d after 4 lookups of a double error", delta(ecc_after.ecc[4], ecc_before.ecc[4])));
+      check(delta(ecc_after.ecc[0], ecc_before.ecc[0]) inside {5, 6}, "table corrected counter moved on a double error");
+      ring_read(NODE_TABLE, 101, value);
+      check(value[31], $sformatf("table entry 101 reads %08h with two bits flipped, bit 31 expected", value));
+      write_entry(101, 32'd1 << 7, 301);
+      for (int i = 0; i < 3; i++)
+        void'(send_cell(1, 101));
+      wait_delivered(100, "table entry rewritten");
+      check_counters_exact(start_counts, "table errors");
+
+      // one bit flipped in descriptor memory 0 and in the reference counts, found by traffic or the scrubber
+      ring_write(NODE_ECC, 9, (4 << 4) | 1);
+      for (int memory = 1; memory <= 3; memory += 2) begin
+        ecc_before = new();
+        read_ecc(ecc_before);
+        last_counts_valid = 0;
+        ring_write(NODE_ECC, 0, inject_word(memory, 9, 0, 0));
+        traffic_unicast(10);
+        wait_delivered(200, $sformatf("single error in memory %0d", memory));
+        ring_read(NODE_ECC, 0, value);
+        check(!value[31], $sformatf("inject register still armed after traffic on memory %0d", memory));
+        limit = $realtime + 150000.0;
+        do begin
+          ecc_after = new();
+          read_ecc(ecc_after);
+        end while (delta(ecc_after.ecc[memory], ecc_before.ecc[memory]) == 0 && $realtime < limit);
+        check(delta(ecc_after.ecc[memory], ecc_before.ecc[memory]) >= 1,
+              $sformatf("corrected counter of memory %0d did not count a single error", memory));
+        check(delta(ecc_after.ecc[4 + memory], ecc_before.ecc[4 + memory]) == 0,
+              $sformatf("uncorrectable counter of memory %0d moved on a single error", memory));
+      end
+
+      // two bits flipped in descriptor memory 1 and in the reference counts: queue memory restart
+      queue_restart(2, 2, 21);
+      queue_restart(3, 5, 14);
+    endtask
+
+    // link reset alone, in mid-traffic with cells queued
+    task automatic test_reset_link();
+      counter_snapshot start_counts;
+      counter_snapshot end_counts;
+      int must_partial[4];
+      int may_partial[4];
+      int iterations;
+      int lost_allowance;
+      bit [31:0] value;
+      bit [1:0] status;
+
+      if (!$value$plusargs("resets=%d", iterations))
+        iterations = 6;
+      standard_setup();
+      exact_traffic(6, "before the link resets");
+      snapshot_now(start_counts);
+      model.clear_counts();
+      model.allow_skips = 1;
+      for (int u = 0; u < 4; u++) begin
+        must_partial[u] = 0;
+        may_partial[u] = 0;
+      end
+      lost_allowance = 0;
+
+      for (int k = 0; k < iterations; k++) begin
+        realtime asserted;
+        set_holds(1);
+        traffic_unicast(-1);
+        #(6000.0 + rng.below(4000));
+
+        // the moment: one word short of a full cell, just before a core edge, or anywhere
+        if (k % 3 == 0) begin
+          int start;
+          start = 120 + rng.below(6);
+          while (tx_current[0] == null || tx_current[0].position != start)
+            @(posedge link_clk);
+          #(2.5 + rng.below(7000) / 1000.0);
+        end else if (k % 3 == 1) begin
+          @(posedge core_clk);
+          #(core_period_ns - 0.1 - rng.below(300) / 1000.0);
+        end else
+          #(rng.below(40000) / 1000.0);
+        asserted = $realtime;
+        set_link_reset(0);
+        downlink_cut_allowed = 1;
+        forbid_ready_after(30.0);
+        traffic_stop();
+        for (int u = 0; u < 4; u++) begin
+          int cut;
+          cut = abort_uplink(u, asserted - 400.0);
+          if (cut >= 40)
+            must_partial[u]++;
+          if (cut > 0)
+            may_partial[u]++;
+        end
+        #20.0;
+        downlink_quiet = 1;
+        // the last reset is held longer, for a ring access to the uplink registers inside it
+        if (k == iterations - 1) begin
+          ring_access(NODE_UPLINK, RING_READ, UPLINK_CELLS, 0, value, status);
+          check(status == STATUS_OK, $sformatf("uplink 0 registers give status %b during a link reset", status));
+        end
+        if ($realtime < asserted + 640.0)
+          #(asserted + 640.0 - $realtime);
+        set_link_reset(1);
+        downlink_quiet = 0;
+        for (int u = 0; u < 4; u++)
+          ready_forbidden[u] = 0;
+        for (int c = 0; c < 4; c++)
+          rx_position[c] = 0;
+        downlink_cut_allowed = 0;
+        lost_allowance += 12;
+
+        // queued cells must survive the reset
+        traffic_unicast(-1);
+        #(3000.0 + rng.below(2000));
+        set_holds(0);
+        #6000.0;
+        traffic_stop();
+        wait_settled(300, "link reset");
+        model.flush_all();
+      end
+
+      for (int u = 0; u < 4; u++)
+        partial_allowance[u] = 0;
+      end_counts = new();
+      read_counters(end_counts, 1, 1, 1, 1, 0);
+      last_counts = end_counts;
+      last_counts_valid = 1;
+      check(model.missed_firm() <= lost_allowance,
+            $sformatf("%0d copies of queued cells lost over %0d link resets, at most 3 a channel may sit in a downlink buffer",
+                      model.missed_firm(), iterations));
+      for (int u = 0; u < 4; u++) begin
+        int cells;
+        int partial;
+        cells = delta(end_counts.uplink[u][UPLINK_CELLS], start_counts.uplink[u][UPLINK_CELLS]);
+        partial = delta(end_counts.uplink[u][UPLINK_PARTIAL], start_counts.uplink[u][UPLINK_PARTIAL]);
+        check(cells >= model.cells_delivered(u) && cells <= model.cells_delivered(u) + lost_allowance,
+              $sformatf("uplink %0d cells counter %0d, %0d cells delivered", u, cells, model.cells_delivered(u)));
+        check(partial >= must_partial[u] && partial <= may_partial[u] + model.cells_uncertain_lost(u),
+              $sformatf("uplink %0d partial counter %0d, %0d to %0d cells cut by the resets", u, partial, must_partial[u],
+                        may_partial[u] + model.cells_uncertain_lost(u)));
+        for (int a = UPLINK_EMPTY; a <= UPLINK_LIMIT; a++)
+          check(delta(end_counts.uplink[u][a], start_counts.uplink[u][a]) == 0, $sformatf("uplink %0d counter %0d moved in the link resets", u, a));
+      end
+      for (int b = 0; b < num_beams; b++) begin
+        check(delta(end_counts.skips[b], start_counts.skips[b]) == 0, $sformatf("beam %0d skipped copies in the link resets", b));
+        check(end_counts.length[b] == 0, $sformatf("beam %0d length %0d after the link resets", b, end_counts.length[b]));
+      end
+      ring_read(NODE_CHIP, 2, value);
+      check(value[3], "status does not show the link reset");
+      ring_write(NODE_CHIP, 2, 32'h8);
+      ring_read(NODE_CHIP, 2, value);
+      check(!value[3], "link reset status bit does not clear");
+      model.allow_skips = 0;
+      exact_traffic(8, "after the link resets");
+    endtask
+
+    // core reset alone: mid-traffic, first-cycle accesses, during ring accesses
+    task automatic core_reset_pulse(int mode, output realtime released);
+      realtime asserted;
+      if (mode == 0) begin
+        @(posedge link_clk);
+        #(9.8 - rng.below(500) / 1000.0);
+      end else if (mode == 1) begin
+        while (tx_current[0] == null || tx_current[0].position != 120 + rng.below(4))
+          @(posedge link_clk);
+      end else
+        #(rng.below(40000) / 1000.0);
+      asserted = $realtime;
+      set_core_reset(0);
+      last_counts = new();
+      last_counts_valid = 1;
+      downlink_cut_allowed = 1;
+      forbid_ready_after(30.0);
+      traffic_stop();
+      for (int u = 0; u < 4; u++)
+        void'(abort_uplink(u, asserted));
+      fork
+        begin
+          #2500.0;
+          model.flush_all();
+          downlink_quiet = 1;
+          downlink_cut_allowed = 0;
+          for (int c = 0; c < 4; c++)
+            rx_position[c] = 0;
+        end
+      join_none
+      // release just after a ring edge, so that the next frame starts in the first ring cycle after it
+      #600.0;
+      do
+        @(posedge ring_clk);
+      while ($realtime - asserted < 637.0);
+      #(3.0 + rng.below(1000) / 1000.0);
+      set_core_reset(1);
+      released = $realtime;
+    endtask
+
+    // after a core reset alone the link reset bit must stay clear; with all resets together it may be set
+    task automatic check_cleared_registers(bit link_also = 0);
+      bit [31:0] value;
+      ring_read(NODE_CHIP, 1, value);
+      check(value == 0, $sformatf("control reads %08h after a core reset", value));
+      ring_read(NODE_CHIP, 2, value);
+      check(value[2:1] == 0 && (link_also || !value[3]), $sformatf("status reads %08h after a core reset", value));
+      ring_read(NODE_CHANNEL + 1, 0, value);
+      check(value == 0, $sformatf("channel 1 map reads %08h after a core reset", value));
+      ring_read(NODE_BEAMS, 3, value);
+      check(value == 64, $sformatf("beam 3 limit reads %0d after a core reset, reset value 64", value));
+      ring_read(NODE_UPLINK + 2, UPLINK_CELLS, value);
+      check(value == 0, $sformatf("uplink 2 cells counter reads %0d after a core reset", value));
+      ring_read(NODE_ECC, 9, value);
+      check(value[15:0] == ((64 << 4) | 1), $sformatf("scrub register reads %08h after a core reset", value));
+    endtask
+
+    // no cell may leave and no uplink may be ready until the table is written and the uplinks enabled
+    task automatic reconfigure_after_reset();
+      write_unicast_entries();
+      write_default_maps();
+      #4000.0;
+      enable_uplinks(4'hF);
+    endtask
+
+    task automatic test_reset_core();
+      realtime released;
+      ring_frame request;
+      ring_frame fetch;
+      bit [31:0] value;
+      bit [31:0] identity;
+      bit [1:0] status;
+      counter_snapshot zero;
+      int outcomes[4];
+
+      for (int i = 0; i < 4; i++)
+        outcomes[i] = 0;
+      standard_setup();
+      ring_read(NODE_CHIP, 0, identity);
+      exact_traffic(6, "before the core resets");
+
+      // mid-traffic reset, then a table write in the first ring cycle after it
+      traffic_unicast(-1);
+      #(8000.0 + rng.below(5000));
+      ring_sender_paused = 1;
+      request = new(NODE_TABLE, RING_WRITE, 200, model.entry_word(32'h10, 200));
+      fetch = new(NODE_TABLE, RING_NOP, 0, 0);
+      ring_tx.push_back(request);
+      ring_tx.push_back(fetch);
+      core_reset_pulse(0, released);
+      ring_sender_paused = 0;
+      ring_wait(fetch, 2);
+      check(request.sent_time - released < 5.0, $sformatf("table write started %0.1f ns after the reset ended", request.sent_time - released));
+      check(fetch.reply_status == STATUS_FAILED,
+            $sformatf("table write before initialization ended gave status %b, expected 11", fetch.reply_status));
+      wait_init_done(50);
+      ring_read(NODE_TABLE, 200, value);
+      check(value == 0, $sformatf("table entry 200 reads %08h, the write before initialization ended must not be done", value));
+      ring_write(NODE_TABLE, 200, model.entry_word(32'h10, 200));
+      ring_read(NODE_TABLE, 200, value);
+      check(value == model.entry_word(32'h10, 200), $sformatf("table entry 200 reads %08h after initialization", value));
+      check_cleared_registers();
+      reconfigure_after_reset();
+      delivered_traffic(10, "after the first core reset");
+
+      // mid-traffic reset with the assembler one word short, then an identity read in the first ring cycle
+      traffic_unicast(-1);
+      #(5000.0 + rng.below(5000));
+      ring_sender_paused = 1;
+      request = new(NODE_CHIP, RING_READ, 0, 0);
+      fetch = new(NODE_CHIP, RING_NOP, 0, 0);
+      ring_tx.push_back(request);
+      ring_tx.push_back(fetch);
+      core_reset_pulse(1, released);
+      ring_sender_paused = 0;
+      ring_wait(fetch, 2);
+      check(request.reply_status inside {STATUS_OK, STATUS_FAILED}, $sformatf("identity read after the reset was not taken (%b)", request.reply_status));
+      check(fetch.reply_status == STATUS_OK && fetch.reply_data == identity,
+            $sformatf("identity read in the first ring cycle after a core reset gave %08h status %b", fetch.reply_data, fetch.reply_status));
+      wait_init_done(50);
+      reconfigure_after_reset();
+      delivered_traffic(10, "after the second core reset");
+
+      // core reset in each cycle around a ring read and a ring write
+      for (int k = 0; k < 10; k++) begin
+        bit [31:0] written;
+        int offset;
+        offset = 44 + 2 * k + rng.below(2);
+        written = 32'h5A5 ^ (k << 2);
+        if (k % 2 == 0)
+          request = new(NODE_CHIP, RING_READ, 0, 0);
+        else
+          request = new(NODE_CHANNEL + 2, RING_WRITE, 0, written);
+        fetch = new(request.node, RING_NOP, 0, 0);
+        ring_tx.push_back(request);
+        ring_tx.push_back(fetch);
+        while (request.sent_time == 0)
+          @(posedge ring_clk);
+        repeat (offset)
+          @(posedge ring_clk);
+        #(rng.below(39000) / 1000.0);
+        set_core_reset(0);
+        last_counts = new();
+        last_counts_valid = 1;
+        forbid_ready_after(30.0);
+        #640.0;
+        set_core_reset(1);
+        ring_wait(fetch, 2);
+        while (fetch.reply_status == STATUS_BUSY) begin
+          fetch = new(request.node, RING_NOP, 0, 0);
+          ring_tx.push_back(fetch);
+          ring_wait(fetch, 1);
+        end
+        outcomes[fetch.reply_status]++;
+        if (k % 2 == 0)
+          check((fetch.reply_status == STATUS_OK && fetch.reply_data == identity) || (fetch.reply_status == STATUS_FAILED && fetch.reply_data == 0),
+                $sformatf("identity read with a core reset %0d ring cycles in gave %08h status %b", offset, fetch.reply_data, fetch.reply_status));
+        else begin
+          check(fetch.reply_status inside {STATUS_OK, STATUS_FAILED},
+                $sformatf("map write with a core reset %0d ring cycles in gave status %b", offset, fetch.reply_status));
+          wait_init_done(50);
+          ring_read(NODE_CHANNEL + 2, 0, value);
+          check(value == 0 || value == (written & model.beam_mask_all()),
+                $sformatf("channel 2 map reads %08h after a write cut by a core reset, written %08h", value, written));
+          ring_read(NODE_CHANNEL + 1, 0, value);
+          check(value == 0, $sformatf("channel 1 map reads %08h after a write to channel 2 cut by a core reset", value));
+        end
+        wait_init_done(50);
+      end
+      note($sformatf("accesses cut by a core reset: %0d ended well, %0d failed", outcomes[STATUS_OK], outcomes[STATUS_FAILED]));
+      check_cleared_registers();
+      for (int u = 0; u < 4; u++)
+        ready_forbidden[u] = 1;
+      downlink_quiet = 1;
+      reconfigure_after_reset();
+      zero = new();
+      model.clear_counts();
+      traffic_unicast(8);
+      wait_delivered(200, "after the core resets");
+      check_counters_exact(zero, "after the core resets");
+    endtask
+
+    // ring reset alone during ring accesses, then all three resets together
+    task automatic test_reset_ring();
+      counter_snapshot start_counts;
+      counter_snapshot zero;
+      ring_frame request;
+      ring_frame fetch;
+      bit [31:0] value;
+      bit [31:0] identity;
+      bit [31:0] entry_300;
+      bit [31:0] entry_0;
+      realtime asserted;
+      realtime released;
+      int writes_done;
+
+      standard_setup();
+      write_entry(0, 32'h3, 77);
+      write_entry(300, 32'h4, 88);
+      entry_0 = model.entry_word(32'h3, 77);
+      entry_300 = model.entry_word(32'h4, 88);
+      ring_read(NODE_CHIP, 0, identity);
+      check(ring_latency_cycles == 13, $sformatf("ring frames come back after %0d ring cycles, expected 13", ring_latency_cycles));
+      snapshot_now(start_counts);
+      model.clear_counts();
+      traffic_unicast(-1, 200);
+      writes_done = 0;
+
+      for (int k = 0; k < 10; k++) begin
+        int offset;
+        bit [31:0] written;
+        offset = 48 + 2 * k + rng.below(2);
+        written = model.entry_word(32'd1 << (k % num_beams), 400 + k);
+        if (k % 2 == 0)
+          request = new(NODE_CHIP, RING_READ, 0, 0);
+        else
+          request = new(NODE_TABLE, RING_WRITE, 300, written);
+        fetch = new(request.node, RING_NOP, 0, 0);
+        ring_tx.push_back(request);
+        ring_tx.push_back(fetch);
+        while (request.sent_time == 0)
+          @(posedge ring_clk);
+        repeat (offset)
+          @(posedge ring_clk);
+        #(rng.below(39000) / 1000.0);
+        asserted = $realtime;
+        ring_sender_paused = 1;
+        set_ring_reset(0);
+        #1.0;
+        ring_flush();
+
+        // after the reset, a frame at the first edge that the ring takes: its reply is status 01 with data 0
+        request = new(NODE_BEAMS, RING_READ, 5, 0);
+        fetch = new(NODE_BEAMS, RING_NOP, 0, 0);
+        ring_tx.push_back(request);
+        ring_tx.push_back(fetch);
+        #600.0;
+        do
+          @(posedge ring_clk);
+        while ($realtime - asserted < 637.0);
+        #(3.0 + rng.below(1500) / 1000.0);
+        set_ring_reset(1);
+
+        // the ring takes its first start bit on the third rising edge after the release
+        repeat (2)
+          @(posedge ring_clk);
+        released = $realtime;
+        ring_sender_paused = 0;
+        ring_wait(fetch, 2);
+        check(request.sent_time - released < 6.0, $sformatf("limit read started %0.1f ns after the second ring edge", request.sent_time - released));
+        check(request.reply_status == STATUS_OK && request.reply_data == 0,
+              $sformatf("first reply of node 9 after a ring reset is %08h status %b, expected 0 and 01", request.reply_data, request.reply_status));
+        check(fetch.reply_status == STATUS_OK && fetch.reply_data == 64,
+              $sformatf("limit read in the first ring cycle after a ring reset gave %0d status %b", fetch.reply_data, fetch.reply_status));
+
+        // a write cut by the reset is done whole or not at all, and touches no other entry
+        ring_read(NODE_TABLE, 300, value);
+        if (value == written) begin
+          entry_300 = written;
+          writes_done++;
+        end
+        check(value == entry_300, $sformatf("table entry 300 reads %08h after a write cut by a ring reset (old %08h, written %08h)",
+                                            value, entry_300, written));
+        ring_read(NODE_TABLE, 0, value);
+        check(value == entry_0, $sformatf("table entry 0 reads %08h after a ring reset, written %08h", value, entry_0));
+        ring_read(NODE_CHIP, 0, value);
+        check(value == identity, $sformatf("identity reads %08h after a ring reset", value));
+      end
+      note($sformatf("table writes cut by a ring reset: %0d of 5 done", writes_done));
+      traffic_stop();
+      wait_delivered(200, "ring resets");
+      check_counters_exact(start_counts, "ring resets");
+
+      // all three resets together in mid-traffic, at a random phase
+      traffic_unicast(-1);
+      #(6000.0 + rng.below(20000) / 1000.0);
+      asserted = $realtime;
+      ring_sender_paused = 1;
+      downlink_cut_allowed = 1;
+      set_core_reset(0);
+      set_link_reset(0);
+      set_ring_reset(0);
+      last_counts = new();
+      last_counts_valid = 1;
+      #1.0;
+      ring_flush();
+      forbid_ready_after(30.0);
+      traffic_stop();
+      for (int u = 0; u < 4; u++)
+        void'(abort_uplink(u, asserted));
+      #40.0;
+      downlink_quiet = 1;
+      #600.0;
+      set_core_reset(1);
+      set_link_reset(1);
+      set_ring_reset(1);
+      repeat (3)
+        @(posedge ring_clk);
+      ring_sender_paused = 0;
+      model.flush_all();
+      for (int c = 0; c < 4; c++)
+        rx_position[c] = 0;
+      downlink_cut_allowed = 0;
+      ring_read(NODE_CHIP, 0, value);
+      check(value == identity, $sformatf("identity reads %08h after all resets", value));
+      wait_init_done(50);
+      check_cleared_registers(1);
+      ring_read(NODE_TABLE, 0, value);
+      check(value == 0, $sformatf("table entry 0 reads %08h after all resets, the walk must empty it", value));
+      reconfigure_after_reset();
+      zero = new();
+      model.clear_counts();
+      traffic_unicast(12);
+      wait_delivered(200, "after all resets");
+      check_counters_exact(zero, "after all resets");
+    endtask
+
+    // memory BIST from node 11, in idle and in mid-traffic
+    task automatic run_bist(string phase, bit figures);
+      bit [31:0] value;
+      bit running_seen;
+      bit chip_running_seen;
+      realtime limit;
+      realtime started;
+
+      started = $realtime;
+      last_counts_valid = 0;
+      if (figures)
+        $display("FIGURE bist_start_ns %0d", $rtoi($realtime));
+      ring_write(NODE_BIST, 0, 1);
+      running_seen = 0;
+      chip_running_seen = 0;
+      limit = $realtime + 4000000.0;
+      forever begin
+        ring_read(NODE_BIST, 1, value);
+        if (value[0])
+          running_seen = 1;
+        if (value[1] && !value[0])
+          break;
+        if (!chip_running_seen && value[0]) begin
+          ring_read(NODE_CHIP, 2, value);
+          chip_running_seen = value[1];
+          for (int u = 0; u < 4; u++)
+            ready_forbidden[u] = 1;
+          continue;
+        end
+        if ($realtime > limit) begin
+          fail($sformatf("%s: memory BIST did not end", phase));
+          return;
+        end
+      end
+      if (figures)
+        $display("FIGURE bist_end_ns %0d", $rtoi($realtime));
+      note($sformatf("%s: memory BIST took %0.1f us", phase, ($realtime - started) / 1000.0));
+      check(running_seen, $sformatf("%s: BIST status never showed running", phase));
+      check(chip_running_seen, $sformatf("%s: chip status never showed memory BIST running", phase));
+      check(value[2], $sformatf("%s: BIST status %08h, passed bit not set", phase, value));
+      ring_read(NODE_BIST, 2, value);
+      check(value[11:0] == 0, $sformatf("%s: BIST failures %03h", phase, value[11:0]));
+      for (int u = 0; u < 4; u++)
+        ready_forbidden[u] = 1;
+      ring_read(NODE_CHIP, 1, value);
+      check(value[3:0] == 0, $sformatf("%s: uplink enables read %h after memory BIST", phase, value[3:0]));
+      wait_init_done(100);
+    endtask
+
+    task automatic test_bist();
+      counter_snapshot start_counts;
+      realtime began;
+
+      standard_setup();
+      exact_traffic(6, "before memory BIST");
+
+      // idle: the parallel test of all twelve macros
+      downlink_quiet = 1;
+      run_bist("idle", 1);
+      model.flush_all();
+      #3000.0;
+      write_unicast_entries();
+      #3000.0;
+      enable_uplinks(4'hF);
+      delivered_traffic(8, "after idle BIST");
+
+      // mid-traffic: the drain, then the test, then traffic again once the table is rewritten
+      write_entry(99, 32'h1 | (32'h1 << 5) | (32'h1 << 10), 99);
+      model.allow_skips = 1;
+      model.clear_counts();
+      traffic_unicast(-1);
+      for (int u = 0; u < 4; u++)
+        traffic_entries[u].push_back(99);
+      #15000.0;
+      began = $realtime;
+      fork
+        run_bist("mid-traffic", 0);
+        begin
+          realtime limit;
+          limit = $realtime + 30000.0;
+          while ((ready_seen[0] || ready_seen[1] || ready_seen[2] || ready_seen[3]) && $realtime < limit)
+            @(negedge link_clk);
+          check($realtime < limit, "uplinks still ready 30 us after memory BIST was started");
+          traffic_stop();
+          for (int u = 0; u < 4; u++)
+            void'(abort_uplink(u, began - 2000.0));
+          #8000.0;
+          downlink_quiet = 1;
+        end
+      join
+      model.flush_all();
+      write_unicast_entries();
+      #3000.0;
+      enable_uplinks(4'hF);
+      model.allow_skips = 0;
+      exact_traffic(8, "after mid-traffic BIST");
+    endtask
+
+    // power virus, second half: line-rate broadcast of alternating-bit payload
+    task automatic test_broadcast();
+      counter_snapshot start_counts;
+      int cells;
+
+      if (!$value$plusargs("cells=%d", cells))
+        cells = 64;
+      start_chip();
+      write_entry(90, model.beam_mask_all(), 90);
+      write_default_maps();
+      write_limits(32);
+      snapshot_now(start_counts);
+      model.clear_counts();
+      model.allow_skips = 1;
+      for (int u = 0; u < 4; u++)
+        for (int k = 0; k < cells; k++)
+          void'(send_cell(u, 90, 1));
+      enable_uplinks(4'hF);
+      while (tx_cells[0] == 0)
+        #100.0;
+      $display("FIGURE broadcast_start_ns %0d", $rtoi($realtime));
+      wait_sent(400);
+      $display("FIGURE broadcast_end_ns %0d", $rtoi($realtime));
+      for (int u = 0; u < 4; u++)
+        check(tx_cells[u] == cells, $sformatf("uplink %0d sent %0d of %0d cells", u, tx_cells[u], cells));
+      wait_settled(300, "broadcast");
+      check_counters_conserved(start_counts, "broadcast");
+    endtask
