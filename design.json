@@ -32,6 +32,7 @@
     "rtl/read_xbar.sv",
     "rtl/register_ring.sv",
     "rtl/reset_control.sv",
+    "rtl/reset_mux.sv",
     "rtl/ring_node.sv",
     "rtl/round_robin_pick.sv",
     "rtl/scan_out_mux.sv",

@@ -67,7 +67,7 @@ There are four uplinks, ul0 to ul3. Each has these pins, all timed to the rising
 
 A nibble is taken on each rising edge of link_clk with ulN_valid high. Inside a frame, ulN_valid may be low for any number of cycles, so a frame ends only where the next one starts. A frame is one or more cells of 64 bytes (128 nibbles). The first byte of a cell goes first, and the high nibble of each byte goes before the low one.
 
-ulN_ready is an advisory flow-control output. After the first rising edge of link_clk at which the decoder sees ulN_ready low, it may send at most 16 more valid nibbles. The switch takes them. Nibbles sent beyond that may be lost, and a lost nibble shows up as a partial cell. ulN_ready is low while the uplink is disabled, while the control memories are being initialized, while memory BIST runs, while either core_rst_n or link_rst_n is asserted, and while the buffer or the descriptor pool is nearly full (fewer than 12 free cells, or fewer than 8 times NUM_BEAMS free descriptors). It is never low because of queueing inside the switch. Valid nibbles that arrive while ulN_ready is low for any reason other than flow control (disabled, initialization, BIST, reset) are discarded.
+ulN_ready is an advisory flow-control output. After the first rising edge of link_clk at which the decoder sees ulN_ready low, it may send at most 16 more valid nibbles. The switch takes them. Nibbles sent beyond that may be lost, and a lost nibble shows up as a partial cell. ulN_ready is low while the uplink is disabled, while the control memories are being initialized, while memory BIST runs, while either core_rst_n or link_rst_n is asserted, and while the buffer or the descriptor pool is nearly full (fewer than 12 free cells, or fewer than 8 times NUM_BEAMS free descriptors). It is never low because of queueing inside the switch. The buffer holds at most 504 cells and the pool at most 1020 - NUM_BEAMS descriptors in use (1004 at 16 beams), because each linked list inside keeps one entry at its tail (eight cell free lists, one queue per beam and four descriptor free lists). The free counts above are of those. Valid nibbles that arrive while ulN_ready is low for any reason other than flow control (disabled, initialization, BIST, reset) are discarded.
 
 Downlink ports
 --------------

@@ -1,5 +1,7 @@
 // Chip top with the pad ring of 84 pads around switch_core
-module cell_switch (
+module cell_switch #(
+    parameter int NUM_BEAMS = 16
+) (
     input  logic       core_clk,
     input  logic       core_rst_n,
     input  logic       link_clk,
@@ -492,7 +494,9 @@ module cell_switch (
     );
 
     // Core
-    switch_core u_core (
+    switch_core #(
+        .NUM_BEAMS(NUM_BEAMS)
+    ) u_core (
         .core_clk   (core_clk_core),
         .core_rst_n (core_rst_n_core),
         .link_clk   (link_clk_core),

@@ -56,7 +56,12 @@ module chip_control #(
     end
 
     // Scan needs the pad itself on every reset pin.
-    assign datapath_reset_n = test_mode ? core_rst_n : datapath_reset_q;
+    reset_mux u_datapath_reset_mux (
+        .functional_n (datapath_reset_q),
+        .test_n       (core_rst_n),
+        .test_mode    (test_mode),
+        .reset_n      (datapath_reset_n)
+    );
 
     // The link copy reads "in reset" for its two synchronizer cycles after a core reset, which
     // must not set the sticky link reset bit.

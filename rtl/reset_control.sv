@@ -62,9 +62,27 @@ module reset_control (
         .q     (ring_synced_n)
     );
 
-    assign core_reset_n = test_mode ? core_rst_n : core_synced_n;
-    assign link_reset_n = test_mode ? link_rst_n : link_synced_n;
-    assign ring_reset_n = test_mode ? ring_rst_n : ring_synced_n;
+    reset_mux u_core_reset_n_mux (
+        .functional_n (core_synced_n),
+        .test_n       (core_rst_n),
+        .test_mode    (test_mode),
+        .reset_n      (core_reset_n)
+    );
+
+    reset_mux u_link_reset_n_mux (
+        .functional_n (link_synced_n),
+        .test_n       (link_rst_n),
+        .test_mode    (test_mode),
+        .reset_n      (link_reset_n)
+    );
+
+    reset_mux u_ring_reset_n_mux (
+        .functional_n (ring_synced_n),
+        .test_n       (ring_rst_n),
+        .test_mode    (test_mode),
+        .reset_n      (ring_reset_n)
+    );
+
 
     // Copies of the other domains
     sync_cell u_link_copy_core (
@@ -135,8 +153,20 @@ module reset_control (
         .q     (fifo_link_synced_n)
     );
 
-    assign fifo_reset_core_n = test_mode ? fifo_pads_n : fifo_core_synced_n;
-    assign fifo_reset_link_n = test_mode ? fifo_pads_n : fifo_link_synced_n;
+    reset_mux u_fifo_reset_core_n_mux (
+        .functional_n (fifo_core_synced_n),
+        .test_n       (fifo_pads_n),
+        .test_mode    (test_mode),
+        .reset_n      (fifo_reset_core_n)
+    );
+
+    reset_mux u_fifo_reset_link_n_mux (
+        .functional_n (fifo_link_synced_n),
+        .test_n       (fifo_pads_n),
+        .test_mode    (test_mode),
+        .reset_n      (fifo_reset_link_n)
+    );
+
 
     // Uplink ready registers, cleared at once by either pad
     assign ready_pads_n = core_rst_n & link_rst_n;
@@ -148,6 +178,12 @@ module reset_control (
         .q     (ready_synced_n)
     );
 
-    assign uplink_ready_reset_n = test_mode ? ready_pads_n : ready_synced_n;
+    reset_mux u_uplink_ready_reset_n_mux (
+        .functional_n (ready_synced_n),
+        .test_n       (ready_pads_n),
+        .test_mode    (test_mode),
+        .reset_n      (uplink_ready_reset_n)
+    );
+
 
 endmodule

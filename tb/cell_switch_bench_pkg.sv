@@ -70,6 +70,10 @@ package cell_switch_bench_pkg;
   localparam bit [1:0] STATUS_FAILED = 2'b11;
 
   // nodes of the register ring
+  // capacity in use: every linked list keeps one entry at its tail
+  localparam int BUFFER_CELLS = 504;
+  localparam int POOL_DESCRIPTORS_BESIDE_QUEUES = 1020;
+
   localparam int NODE_CHIP = 0;
   localparam int NODE_UPLINK = 1;
   localparam int NODE_CHANNEL = 5;

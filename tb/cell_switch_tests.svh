@@ -402,8 +402,8 @@
       #5000.0;
       watch_ready = 0;
       check(cells_at_first_low >= 0, "ready never fell with the buffer full");
-      check(cells_at_first_low < 0 || cells_at_first_low - start_cells >= 501,
-            $sformatf("ready fell after %0d cells, while at least 12 of 512 buffer cells were still free", cells_at_first_low - start_cells));
+      check(cells_at_first_low < 0 || cells_at_first_low - start_cells >= BUFFER_CELLS - 11,
+            $sformatf("ready fell after %0d cells, while at least 12 of %0d buffer cells were still free", cells_at_first_low - start_cells, BUFFER_CELLS));
       note($sformatf("buffer full: ready fell after %0d cells, up to %0d nibbles sent after it", cells_at_first_low - start_cells,
                      max_nibbles_after_low[0]));
       check(max_nibbles_after_low[0] == READY_CREDIT, "the driver never used the 16 nibbles after ready fell");
@@ -444,7 +444,7 @@
       end
       #40000.0;
       watch_ready = 0;
-      threshold = (1024 - 8 * num_beams) / num_beams + 1;
+      threshold = (POOL_DESCRIPTORS_BESIDE_QUEUES - num_beams - 8 * num_beams) / num_beams + 1;
       check(cells_at_first_low >= 0, "ready never fell with the descriptor pool nearly empty");
       check(cells_at_first_low < 0 || cells_at_first_low - start_cells >= threshold,
             $sformatf("ready fell after %0d cells of %0d copies, the reserve allows %0d", cells_at_first_low - start_cells, num_beams, threshold));
