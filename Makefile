@@ -1,0 +1,146 @@
+# Build of the chip from the RTL through placement
+
+include tools/tools.mk
+
+TOP := cell_switch
+# Beam queues of switch_core; empty keeps the RTL's default of 16
+NUM_BEAMS ?=
+BUILD ?= build/flow
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+FLOW_SDC ?= constraints/func.sdc
+# The flow times with the functional constraints; the other modes are read only by the checks.
+CONSTRAINTS := $(FLOW_SDC) constraints/common.tcl
+
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+             $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+             $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+export FLOW_BUILD := $(abspath $(BUILD))
+export PLATFORM_DIR SRAM_DIR FLOW_SDC THREADS NUM_BEAMS
+
+# Synthesis settings
+synth_env = SYNTH_BUILD=$(FLOW_BUILD) SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_FILES)" \
+            SYNTH_LIBS="$(SLOW_LIBS)" TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+            CELL_LEFS="$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef" \
+            SYNTH_SDC=$(FLOW_SDC) SIGNOFF_SDC_DIR=/opt/signoff
+
+FLOW_SCRIPTS := flow/settings.tcl flow/load.tcl
+
+.PHONY: synth floorplan place picture ci-flow early equivalence check-floorplan test-floorplan-check clean-flow FORCE
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+place: $(BUILD)/placed.def
+picture: $(BUILD)/placed.png
+
+$(BUILD):
+	mkdir -p $@
+
+# Stages are redone when the content of their inputs changes: each has a file of the inputs' hashes,
+# which is rewritten only when one of them differs.
+define inputs
+$(BUILD)/$(1).inputs: FORCE $(2) | $(BUILD)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call inputs,synth,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS) $(SLOW_LIBS),$(SYNTH_VERSION) NUM_BEAMS=$(NUM_BEAMS) $(RTL_FILES)))
+$(BUILD)/synth.v: $(BUILD)/synth.inputs
+	@echo "synth: NUM_BEAMS=$(or $(NUM_BEAMS),the RTL default)"
+	@start=$$(date +%s); $(synth_env) $(SYNTH) > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }; \
+	  echo "synth: $$(( $$(date +%s) - start )) s"
+	@$(SYNTH_RELAXED_CLOCKS)
+
+# Layout stages, each reading the database of the one before. The scan chains will be stitched in a stage of their
+# own between global and detailed placement, which rewires only the scan inputs.
+stage = @start=$$(date +%s); $(PNR) -log $(BUILD)/$(1).log flow/$(1).tcl > /dev/null 2>&1 || { tail -30 $(BUILD)/$(1).log; exit 1; }; \
+	  echo "$(1): $$(( $$(date +%s) - start )) s"
+
+$(eval $(call inputs,floorplan,$(BUILD)/synth.v flow/floorplan.tcl flow/pads.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS),$(PNR_VERSION)))
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
+	$(call stage,floorplan)
+
+$(eval $(call inputs,macros,$(BUILD)/floorplan.odb flow/macros.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS),$(PNR_VERSION)))
+$(BUILD)/macros.odb: $(BUILD)/macros.inputs
+	$(call stage,macros)
+
+$(eval $(call inputs,scan_replace,$(BUILD)/macros.odb flow/scan_replace.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS),$(PNR_VERSION)))
+$(BUILD)/scan_replace.odb: $(BUILD)/scan_replace.inputs
+	$(call stage,scan_replace)
+
+$(eval $(call inputs,pdn,$(BUILD)/scan_replace.odb flow/pdn.tcl flow/pad_straps.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS),$(PNR_VERSION)))
+$(BUILD)/pdn.odb: $(BUILD)/pdn.inputs
+	$(call stage,pdn)
+
+$(eval $(call inputs,global_place,$(BUILD)/pdn.odb flow/global_place.tcl flow/port_registers.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS),$(PNR_VERSION)))
+$(BUILD)/global_place.odb: $(BUILD)/global_place.inputs
+	$(call stage,global_place)
+
+$(eval $(call inputs,detail_place,$(BUILD)/global_place.odb flow/detail_place.tcl flow/report.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS),$(PNR_VERSION)))
+$(BUILD)/detail_place.odb $(BUILD)/placed.def: $(BUILD)/detail_place.inputs
+	$(call stage,detail_place)
+
+$(eval $(call inputs,picture,$(BUILD)/placed.def flow/picture.tcl $(FLOW_SCRIPTS),$(IMAGE_VERSION)))
+$(BUILD)/placed.png: $(BUILD)/picture.inputs
+	@$(IMAGE) -log $(BUILD)/picture.log flow/picture.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
+	@echo "picture: $@"
+
+# Checks
+MODES := $(basename $(notdir $(wildcard constraints/*.sdc)))
+
+# Constraints of every mode on the placed cells, then the floorplan and scan targets
+ci-flow: $(BUILD)/global_place.odb
+	@for sdc in $(addprefix constraints/,$(addsuffix .sdc,$(MODES))); do \
+	  CHECK_STAGE=global_place CHECK_SDC=$$sdc $(PNR) -log $(BUILD)/checks_$$(basename $$sdc .sdc).log flow/checks.tcl > /dev/null 2>&1; \
+	  status=$$?; grep -h "^FAIL\|^checks of" $(BUILD)/checks_$$(basename $$sdc .sdc).log; [ $$status -eq 0 ] || exit 1; \
+	done
+	@CHECK_DB=$(FLOW_BUILD)/global_place.odb $(PNR) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
+	  status=$$?; grep -h "^FAIL\|^floorplan check" $(BUILD)/check_floorplan.log; exit $$status
+
+check-floorplan: $(BUILD)/detail_place.odb
+	@CHECK_DB=$(FLOW_BUILD)/detail_place.odb $(PNR) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
+	  status=$$?; grep -h "^FAIL\|^floorplan check" $(BUILD)/check_floorplan.log; exit $$status
+
+# The check must fail on the planted faults, and name each of them
+test-floorplan-check: $(BUILD)/detail_place.odb
+	@CHECK_DB=$(FLOW_BUILD)/detail_place.odb CHECK_FAULTS=tests/cases/floorplan_faults.tcl \
+	  $(PNR) -log $(BUILD)/check_floorplan_faults.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
+	  status=$$?; log=$(BUILD)/check_floorplan_faults.log; grep -h "^FAIL" $$log; \
+	  [ $$status -ne 0 ] && grep -q "^FAIL .*u_bank0.* in row 0 is MX" $$log && grep -q "^FAIL no cell inside a macro halo" $$log \
+	    && grep -q "^FAIL pads on the south side in table order" $$log && grep -q "^FAIL database routes signals" $$log && grep -q "^FAIL port registers inside their regions" $$log \
+	    && echo "floorplan check: every planted fault found"
+
+# Equivalence of the netlist after global placement (scan flops in, chains open) with the RTL
+include tools/equivalence.mk
+
+early: $(BUILD)/placed.def
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/placed.def
+
+# Model checks of the queue manager, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# Unit benches and the project's own checks
+include scripts/checks.mk
+include tests/unit.mk
+
+# Continuous integration: sign-off's source groups, unit benches, own checks, the flow through placement,
+# equivalence and the early constraint check. Each step stops the run when it fails.
+CI_GROUPS ?= lock,design,bench
+.PHONY: ci
+ci:
+	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_GROUPS) -j $(THREADS) --out build/ci/signoff
+	$(MAKE) unit
+	$(MAKE) four-state
+	$(MAKE) check-faults
+	$(MAKE) ci-flow
+	$(MAKE) test-floorplan-check
+	$(MAKE) equivalence
+	$(MAKE) early

@@ -1,0 +1,20 @@
+# Scan shift mode: every register on core_clk at 25 MHz
+
+# Clock
+# The link and ring trees are switched to core_clk by their clock muxes under test_mode.
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+
+# Test controls
+# test_mode selects core_clk at every clock mux, bypasses the reset synchronizers and puts the chains on the data pads.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/common.tcl
+
+# Every other port changes 2.0 to 20.0 ns after the scan clock, and outputs are valid 20.0 ns after it and held 2.0 ns
+set scan_outside [at_mean_arrival core_clk]
+set scan_inputs [all_inputs -no_clocks]
+set_input_delay {*}$scan_outside -max 20.0 $scan_inputs
+set_input_delay {*}$scan_outside -min 2.0 $scan_inputs
+set_output_delay {*}$scan_outside -max 20.0 [all_outputs]
+set_output_delay {*}$scan_outside -min -2.0 [all_outputs]
