@@ -1,6 +1,6 @@
 // Chip top with the pad ring of 84 pads around switch_core
 module cell_switch #(
-    parameter int NUM_BEAMS = 16
+    parameter int NUM_BEAMS = 12
 ) (
     input  logic       core_clk,
     input  logic       core_rst_n,

@@ -1,6 +1,6 @@
 // Core of the cell switch: every unit between the pads, wired as the unit contract gives it.
 module switch_core #(
-    parameter int NUM_BEAMS = 16
+    parameter int NUM_BEAMS = 12
 ) (
     input  logic       core_clk,
     input  logic       core_rst_n,

@@ -324,9 +324,12 @@ module cell_switch_tb;
     function automatic int abort_uplink(int u, realtime since);
       int cut;
       cut = 0;
-      if (tx_current[u] != null && tx_current[u].position > 0) begin
-        cut = tx_current[u].position;
-        partial_allowance[u] = 1;
+      // nested, because the simulator evaluated the handle on both sides of &&
+      if (tx_current[u] != null) begin
+        if (tx_current[u].position > 0) begin
+          cut = tx_current[u].position;
+          partial_allowance[u] = 1;
+        end
       end
       tx_current[u] = null;
       tx_queue[u].delete();
