@@ -54,8 +54,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.inputs
 	  echo "synth: $$(( $$(date +%s) - start )) s"
 	@$(SYNTH_RELAXED_CLOCKS)
 
-# Layout stages, each reading the database of the one before. The scan chains will be stitched in a stage of their
-# own between global and detailed placement, which rewires only the scan inputs.
+# Layout stages, each reading the database of the one before
 stage = @start=$$(date +%s); $(PNR) -log $(BUILD)/$(1).log flow/$(1).tcl > /dev/null 2>&1 || { tail -30 $(BUILD)/$(1).log; exit 1; }; \
 	  echo "$(1): $$(( $$(date +%s) - start )) s"
 
@@ -79,7 +78,16 @@ $(eval $(call inputs,global_place,$(BUILD)/pdn.odb flow/global_place.tcl flow/po
 $(BUILD)/global_place.odb: $(BUILD)/global_place.inputs
 	$(call stage,global_place)
 
-$(eval $(call inputs,detail_place,$(BUILD)/global_place.odb flow/detail_place.tcl flow/report.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS),$(PNR_VERSION)))
+# Scan chains by location, the scan enable tree and the chain file; the netlist of the stage is written beside it.
+$(eval $(call inputs,scan_stitch,$(BUILD)/global_place.odb flow/scan_stitch.tcl $(FLOW_SCRIPTS),$(PNR_VERSION)))
+$(BUILD)/scan_stitch.odb $(BUILD)/scan_chains.txt: $(BUILD)/scan_stitch.inputs
+	$(call stage,scan_stitch)
+
+$(BUILD)/scan_stitch.v $(BUILD)/scan_stitch_equivalence.v: $(BUILD)/scan_stitch.odb flow/netlist.tcl
+	@NETLIST_STAGE=scan_stitch $(PNR) -log $(BUILD)/netlist.log flow/netlist.tcl > /dev/null 2>&1 || { tail $(BUILD)/netlist.log; exit 1; }
+	@echo "netlist: $(BUILD)/scan_stitch.v"
+
+$(eval $(call inputs,detail_place,$(BUILD)/scan_stitch.odb flow/detail_place.tcl flow/report.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS),$(PNR_VERSION)))
 $(BUILD)/detail_place.odb $(BUILD)/placed.def: $(BUILD)/detail_place.inputs
 	$(call stage,detail_place)
 
@@ -91,14 +99,19 @@ $(BUILD)/placed.png: $(BUILD)/picture.inputs
 # Checks
 MODES := $(basename $(notdir $(wildcard constraints/*.sdc)))
 
-# Constraints of every mode on the placed cells, then the floorplan and scan targets
-ci-flow: $(BUILD)/global_place.odb
+# Constraints of every mode on the placed and stitched cells, then the floorplan and scan targets
+ci-flow: $(BUILD)/scan_stitch.odb
 	@for sdc in $(addprefix constraints/,$(addsuffix .sdc,$(MODES))); do \
-	  CHECK_STAGE=global_place CHECK_SDC=$$sdc $(PNR) -log $(BUILD)/checks_$$(basename $$sdc .sdc).log flow/checks.tcl > /dev/null 2>&1; \
+	  CHECK_STAGE=scan_stitch CHECK_SDC=$$sdc $(PNR) -log $(BUILD)/checks_$$(basename $$sdc .sdc).log flow/checks.tcl > /dev/null 2>&1; \
 	  status=$$?; grep -h "^FAIL\|^checks of" $(BUILD)/checks_$$(basename $$sdc .sdc).log; [ $$status -eq 0 ] || exit 1; \
 	done
-	@CHECK_DB=$(FLOW_BUILD)/global_place.odb $(PNR) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
+	@CHECK_DB=$(FLOW_BUILD)/scan_stitch.odb $(PNR) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
 	  status=$$?; grep -h "^FAIL\|^floorplan check" $(BUILD)/check_floorplan.log; exit $$status
+
+# Scan shift through the stitched chains of the flow
+.PHONY: scan-shift-flow
+scan-shift-flow: $(BUILD)/scan_stitch.v $(BUILD)/scan_chains.txt
+	@$(MAKE) --no-print-directory scan-shift NETLIST=$(BUILD)/scan_stitch.v CHAINS=$(BUILD)/scan_chains.txt
 
 check-floorplan: $(BUILD)/detail_place.odb
 	@CHECK_DB=$(FLOW_BUILD)/detail_place.odb $(PNR) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
@@ -113,7 +126,7 @@ test-floorplan-check: $(BUILD)/detail_place.odb
 	    && grep -q "^FAIL pads on the south side in table order" $$log && grep -q "^FAIL database routes signals" $$log && grep -q "^FAIL port registers inside their regions" $$log \
 	    && echo "floorplan check: every planted fault found"
 
-# Equivalence of the netlist after global placement (scan flops in, chains open) with the RTL
+# Equivalence of the stitched netlist with the RTL
 include tools/equivalence.mk
 
 early: $(BUILD)/placed.def
@@ -133,7 +146,7 @@ include tests/unit.mk
 
 # Continuous integration: sign-off's source groups, unit benches, own checks, the flow through placement,
 # equivalence and the early constraint check. Each step stops the run when it fails.
-CI_GROUPS ?= lock,design,bench
+CI_GROUPS ?= lock,design,bench,mutants
 .PHONY: ci
 ci:
 	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_GROUPS) -j $(THREADS) --out build/ci/signoff
@@ -141,6 +154,7 @@ ci:
 	$(MAKE) four-state
 	$(MAKE) check-faults
 	$(MAKE) ci-flow
+	$(MAKE) scan-shift-flow
 	$(MAKE) test-floorplan-check
 	$(MAKE) equivalence
 	$(MAKE) early

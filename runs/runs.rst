@@ -1,0 +1,37 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty. Before the clock tree it is taken with ideal clocks and estimated wires, so it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - core_clk WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - First placement, NUM_BEAMS 16
+     - detailed placement
+     - +0.491
+     - 0
+     - not judged
+     - no route
+     - no route
+     - 86,401 instances, core 5.93 mm2, 53.6%
+   * - First placement, NUM_BEAMS 12
+     - detailed placement
+     - +0.496
+     - 0
+     - not judged
+     - no route
+     - no route
+     - 83,091 instances, core 5.82 mm2, 53.6%
+
+Records
+-------
+
+- First placement at full size (2026-12-23-first-placement.rst)
