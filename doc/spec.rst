@@ -11,8 +11,10 @@ Sizes
 
    * - Item
      - Value
-   * - NUM_BEAMS (parameter of switch_core)
-     - 16, usable 12 to 17 (the outgoing label of 26 - NUM_BEAMS bits needs at least 9 bits)
+   * - NUM_BEAMS (parameter of cell_switch and switch_core)
+     - 12, usable 12 to 17 (the outgoing label of 26 - NUM_BEAMS bits needs at least 9 bits). It was set from the first placement, where every value from 12 to 17 gave more than 80,000 placed instances and 12 came nearest the planned size.
+   * - Placed instances
+     - about 83,000 at 12 beams (first placement), about 830 more for each beam
    * - Buffer
      - 8 banks of 64 cells, 512 cells, cell address c[8:0], bank c[8:6]
    * - Descriptors
