@@ -237,17 +237,17 @@ queue_pipeline.m is the design cycle by cycle: the 28 list registers cut to 2 be
    * - queue_messages
      - full state space, with liveness
      - 3,208,109
-     - 183 s
+     - 186 s
      - no error
    * - queue_pipeline
      - without errors, to 90 cycles after the walk
-     - 4,084,033
-     - 54 s
+     - 4,551,168
+     - 74 s
      - no error
    * - queue_pipeline_errors
      - one single or double error injected, to 55 cycles
-     - 4,879,332
-     - 82 s
+     - 4,832,025
+     - 95 s
      - no error
 
 What the models leave out: the pipeline model is bounded in depth, because its full state space passed 20 million states in five minutes, and so it has no liveness check. In the pipeline, a list that can never become ready is caught by the invariant that a list is empty exactly when only its open tail is left. Deadlock in general is checked by the message model and by the bench watchdog. The pipeline model uses fixed write and read burst lengths, one environment event per cycle, one uplink mask each (broadcast and one beam), two free lists instead of four and no init walk (it starts from the walk's result). Neither model has BIST, datapath_stop or the scrubber's request handshake. The message model's FIFO and the pipeline model's FIFO of 2 never overflow because a burst ends only into a free place, so the FIFO depth rests on the channel bound above.
@@ -273,7 +273,7 @@ Each row is a rule switched off by ``make -C model hazards``, the first fault th
      - a cell is freed while a burst still reads it
      - every allocation is checked against the open bursts
    * - one count update in flight (messages)
-     - two updates of one multicast cell read the same count and one decrement is lost, so the cell never drains (liveness)
+     - two updates of one multicast cell read the same count and one decrement is lost, so the count written back is one more than the references left
      - broadcast traffic in every test, and the drain back to 504 free cells
    * - scrub write-back dropped after a functional write (messages, pipeline)
      - a write-back restores an old count over a newer one
@@ -327,3 +327,7 @@ tests/unit/queue_manager_tb.sv drives the unit with random allocation, enqueue (
      - 40 rounds of a single error in a count word, with a scrub of that word started by the read_done whose count update rewrites it
    * - +test=fatal
      - double-bit errors until the unit stops, checks of the stopped ports, restart and traffic
+
+The bench runs in Verilator with the kit's SRAM models. Every run of the table above passes with seeds 1 to 4, each in under a second. Hand-made faults in the RTL were caught: a list that never goes empty, a cell freed at a count of 2, a limit compared with less-or-equal, a take that loses a same-cycle add, a release that shares the copy's port, a pop from a list still reading its head, a scrub write-back that ignores the lock or never sees a functional write, and inject_used that does not wait for the write. A count update that goes on after an uncorrectable word was not caught, because the stopped unit writes nothing anyway.
+
+The unit make include builds and runs it once queue_manager is in its list of benches. That run takes the default test (traffic); the other tests are chosen with +test.

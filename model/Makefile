@@ -13,6 +13,7 @@ PIPELINE_ERRORS_BOUND := 55
 CHECKS := queue_messages queue_pipeline queue_pipeline_errors
 
 .PHONY: model hazards clean
+.SECONDARY:
 
 model: $(CHECKS:%=$(BUILD)/%.log)
 
@@ -33,20 +34,26 @@ $(BUILD)/%.log: $(BUILD)/%
 	timeout 300 $< > $@ 2>&1 || { tail -40 $@; exit 1; }
 	@grep -E "No error found|states, " $@
 
-# Each safeguard switched off in turn must give a counterexample.
+# Each safeguard switched off in turn must give a counterexample. A pipeline rule is tried without
+# errors first and then with them.
 hazards: | $(BUILD)
 	@status=0; \
 	for model in messages pipeline; do \
-	  bound=""; [ $$model = pipeline ] && bound="--bound $(PIPELINE_ERRORS_BOUND)"; \
 	  for hazard in $$(sed -n 's/^ *SAFE_\([A-Z_]*\): 1;.*/\1/p' queue_$$model.m); do \
-	    variant=$(BUILD)/queue_$$model-$$hazard; \
-	    sed "s/^\( *SAFE_$$hazard\): 1;/\1: 0;/" queue_$$model.m > $$variant.m; \
-	    $(RUMUR) --quiet $$bound --output $$variant.c $$variant.m && $(CC) $(CC_OPTS) -o $$variant $$variant.c -lpthread; \
-	    if timeout 300 $$variant > $$variant.log 2>&1; then \
-	      echo "$$model $$hazard: no counterexample"; status=1; \
-	    else \
-	      echo "$$model $$hazard: $$(grep -m1 -E 'Assertion failed|invariant .* failed|violated|undefined value' $$variant.log | sed 's/^[[:space:]]*//')"; \
-	    fi; \
+	    found=""; \
+	    for errors in 0 1; do \
+	      [ -n "$$found" ] && continue; \
+	      [ $$model = messages ] && [ $$errors = 0 ] && continue; \
+	      bound=""; \
+	      [ $$model = pipeline ] && bound="--bound $(PIPELINE_BOUND)"; \
+	      [ $$model = pipeline ] && [ $$errors = 1 ] && bound="--bound $(PIPELINE_ERRORS_BOUND)"; \
+	      variant=$(BUILD)/queue_$$model-$$hazard-$$errors; \
+	      sed -e "s/^\( *SAFE_$$hazard\): 1;/\1: 0;/" -e "s/^\( *ERRORS\): 1;/\1: $$errors;/" queue_$$model.m > $$variant.m; \
+	      $(RUMUR) --quiet $$bound --output $$variant.c $$variant.m && $(CC) $(CC_OPTS) -o $$variant $$variant.c -lpthread; \
+	      timeout 300 $$variant > $$variant.log 2>&1 || \
+	        found=$$(grep -m1 -E 'Assertion failed|invariant .* failed|violated|undefined value' $$variant.log | sed 's/^[[:space:]]*//'); \
+	    done; \
+	    if [ -n "$$found" ]; then echo "$$model $$hazard: $$found"; else echo "$$model $$hazard: no counterexample"; status=1; fi; \
 	  done; \
 	done; \
 	exit $$status

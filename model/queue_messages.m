@@ -372,10 +372,23 @@ ruleset s: slot_t do
     !halted & rmw[s].busy
   ==>
   var c: cell_t;
+  var n: count_t;
   begin
     c := rmw[s].cell;
     assert !rmw[s].damaged "a damaged count was used";
     assert rmw[s].value > 0 "reference count decremented below zero";
+    n := references(c);
+    if engine_busy & engine_cell = c then
+      for b: beam_t do
+        if engine_mask[b] then n := n + 1; end;
+      end;
+    end;
+    for t: slot_t do
+      if t != s & rmw[t].busy then
+        if rmw[t].cell = c then n := n + 1; end;
+      end;
+    end;
+    assert rmw[s].value - 1 = n "count written back differs from the references left";
     if rmw[s].value = 1 then
       assert references(c) = 0 "cell freed while references remain";
       assert cell_owner[c] = CELL_REFERENCED "cell freed before its enqueue ended";

@@ -1,9 +1,8 @@
-// Queue manager: one linked list of descriptors per beam, four descriptor free lists and one cell free list
-// per bank, with the reference count of every cell. Lists are linked through the descriptor memories and
-// the reference count memory; their heads, tails and lengths are queue_list registers. A copy engine takes
-// one accepted cell at a time, checks the beam limits and the pool, writes the count and then adds one
-// descriptor per beam, one every other cycle. Each memory port serves the init walk, the functional writes,
-// the head reads and the locked scrub sequence in a fixed order, and an uncorrectable word stops the unit.
+// Queue manager: a linked list of descriptors per beam, four descriptor free lists and a cell free list per
+// bank, all linked through the descriptor and reference count memories, with queue_list registers at their
+// ends. A copy engine takes one accepted cell at a time, checks the limits and the pool, writes the count and
+// then adds one descriptor per beam every other cycle. Each memory port serves the init walk, the writes, the
+// head reads and the locked scrub sequence in a fixed order, and an uncorrectable word stops the unit.
 module queue_manager #(
     parameter int NUM_BEAMS = 16
 ) (
