@@ -25,22 +25,22 @@ The bench has three files and the model.
 The checks and the stimulus live in one class. Verilator inlines module-level tasks at every call, which grew the generated code to 14 MB and its compile past half an hour. Class methods are compiled once. Every pin is still written by a module process, because Verilator does not always propagate a write made inside a class task to the logic behind the pin (a reset written that way never reached the reset synchronizers). Class code sets requests and raises an event, and a module process drives the pins.
 
 Clocks
-  core_clk runs at the ``+period_ns`` that sign-off adds (8.333 ns otherwise), link_clk at 10 ns and ring_clk at 40 ns. Each is generated from whole picoseconds, so its period is exact, and each starts at a phase offset drawn from the seed.
+  core_clk runs at the ``+period_ns`` that sign-off adds (8.333 ns otherwise), link_clk at 10 ns and ring_clk at 40 ns. Each is generated from whole picoseconds, so its period is exact, and each starts at a phase offset drawn from the seed. Only test=reset_ring slows core_clk to 16.67 ns for its last phase, and it changes the period at a clock edge.
 
 Uplink drivers
   Nibbles change 2 ns after the rising edge of link_clk. ulN_ready is sampled on the falling edge, which stands for the decoder seeing it at the next rising edge. After ready is seen low the driver sends at most 16 more valid nibbles, and it sends none while ready has been low since reset, so nothing is lost to the disabled or initializing uplink. A run can make a driver ignore ready. Items are whole cells, cells cut after any number of nibbles, frames of several cells, and cells with idle cycles inside.
 
 Downlink receivers
-  Each samples on the rising edge of its own dlN_clk and assembles 128 nibbles from sof. A sof inside a cell, a nibble outside a cell, or valid falling inside a cell while hold has been low for more than four link cycles is an error, except in the window of a reset. After dlN_hold rises at most 3 more valid nibbles may arrive.
+  Each samples on the rising edge of its own dlN_clk and assembles 128 nibbles from sof. A sof inside a cell, a nibble outside a cell, or valid falling inside a cell while hold has been low for more than four link cycles is an error, except in the window of a reset. After dlN_hold rises at most 3 more valid nibbles may arrive. Data, valid and sof must change at least 1.0 ns after a rising edge of dlN_clk and settle 3.5 ns before the next, and dlN_clk must rise every 10 ns. These timing checks pause from a reset pin falling until 200 ns after it rises, because a reset changes the outputs at once.
 
 Ring master
-  Frames of 51 bits leave 5 ns after ring_clk rises, one idle bit apart, and replies are collected from ring_out on the falling edge. The echoed node, operation and address must match the frame sent. A single access is its frame followed by no-operation frames until the node is no longer busy. Batches of accesses are streamed, ordered round robin over the nodes, and each result is taken from the next frame to the same node. A frame is stopped when ring_rst_n falls, and after ring_rst_n rises the first start bit is placed on the third rising edge, as the interface document requires.
+  Frames of 51 bits leave 5 ns after ring_clk rises, one idle bit apart, and replies are collected from ring_out on the falling edge. The echoed node, operation and address must match the frame sent. A single access is its frame followed by no-operation frames until the node is no longer busy. Batches of accesses are streamed, ordered round robin over the nodes, and each result is taken from the next frame to the same node. A frame can also be sent alone, leaving its result in the node for a later frame. A frame is stopped when ring_rst_n falls, and after ring_rst_n rises the first start bit is placed on the third rising edge, as the interface document requires.
 
 Monitors
   ulN_ready must be low while the uplink is disabled, initializing, in BIST or in reset (30 ns after a reset pin falls). No downlink nibble may appear from power-up, or after a core reset, a BIST or a queue memory restart, until the table is written and the uplinks are enabled. Unknown values on ready or valid are errors.
 
 Watchdog
-  Every run ends after 2.5 ms of simulated time at the latest, twice the longest run (``+watchdog_us``), with ``BENCH FAIL``.
+  Every run ends after 4 ms of simulated time at the latest, twice the longest run (``+watchdog_us``), with ``BENCH FAIL``.
 
 Reference model
 ---------------
@@ -49,7 +49,7 @@ The model is given the table entries, channel-to-beam maps and beam limits as th
 
 A received copy must be for a beam that its channel's map holds, and it must be the oldest pending copy of its uplink and beam. For a beam that several channels serve, order is checked on each channel alone, since a copy held behind dlN_hold on one channel may leave after a later copy on another. Where copies may be dropped at a limit, the model lets the scoreboard skip them and counts them as missing.
 
-Exact predictions are the uplink counters for partial, empty and uncorrectable drops, the cells counter when no limit is reached, channel counters (cells received), beam lengths (copies still pending), skips at a limit of 0 or on a beam no channel serves, and the ECC counters with the scrubber off. Where drops depend on timing the checks are conservation rules, exact once the traffic has drained.
+Exact predictions are the uplink counters for partial, empty and uncorrectable drops, the cells counter when no limit is reached, channel counters (cells received), beam lengths (copies still pending), skips at a limit of 0 or on a beam no channel serves, the ECC counters with the scrubber off, and the table's corrected counter with the scrubber on when only the bench's own single errors are in the table. Where drops depend on timing the checks are conservation rules, exact once the traffic has drained.
 
 - Every missing copy is a skip in its beam's counter.
 - Every cell that lost all its copies is counted once, in limit, pool or partial.
@@ -75,13 +75,13 @@ Runs
      - A limit of 0 (every copy skipped, exact), a beam with limit 3 that no channel serves (exactly three queued, the rest skipped, and exactly the first three leave once it gets a channel), and four uplinks at line rate into one channel with limits 8, 16 and 20. Lengths are read during the overload, and a write clears a skip counter.
      -
    * - test=backpressure seed=4
-     - Random holds. All channels held until the buffer is full: ready must stay high while 12 or more cells are free, and the 16 nibbles after it falls are all taken. Then the decoder ignores ready: only cells sent after that may be lost, each as a whole cell counted as partial or pool. Last, sixteen copies a cell onto beams no channel serves: ready must stay high while 8 times NUM_BEAMS descriptors or more are free, and cells sent past ready then are dropped whole and counted as pool.
+     - Random holds. Then the buffer fills while no channel serves any beam, so every accepted cell stays in it: 480 cells at line rate, then single cells. Ready must be high with 492 cells held and low from the 493rd on (fewer than 12 of 504 free), and the 16 nibbles after it falls are all taken. Then the decoder ignores ready: only cells sent after that may be lost, each as a whole cell counted as partial or pool. Last, the descriptor pool fills on beams no channel serves, with cells of NUM_BEAMS copies up to the last one that fits and then cells of one copy: ready must be high while 8 times NUM_BEAMS descriptors or more are free and low from the copy that leaves fewer (descriptor 913 of 1008 at 12 beams), every queue length exact, and cells sent past ready then are dropped whole and counted as pool.
      -
    * - test=malformed seed=5
-     - Per uplink, a sof inside a cell after 1, 8, 63, 88, 120 and 127 nibbles and at random points, short last cells of multi-cell frames, two cut cells in a row, empty masks, and idle cycles inside cells. Every good cell must arrive intact, partial and empty exact. A write clears the counter written and no other.
+     - Per uplink, a sof inside a cell after 1, 8, 63, 88, 120 and 127 nibbles and at random points, short last cells of multi-cell frames, two cut cells in a row, empty masks, and idle cycles inside cells. Every good cell must arrive intact, partial and empty exact. Then the channel maps turned by one, two and three channels, so every beam leaves on every channel, and the four channels released together after a backlog, so they run in step and several queues release their heads in one cycle, all counters exact. A write clears the counter written and no other. Last, the descriptor pool is filled as in test=backpressure, and ready must fall with exactly the descriptor that leaves fewer than 8 times NUM_BEAMS free, so that none was lost.
      - R1
    * - test=ecc seed=6
-     - Node 12 injection with the scrubber off. One bit in a table entry: 5 cells delivered, corrected counter exactly 5, the entry reads back corrected with bit 30. Two bits: 4 cells dropped and counted as uncorrectable, bit 31 on read-back, and cells flow after a rewrite. One bit in descriptor memory 0 and in the reference counts with the scrubber on: cells delivered, corrected counter moves. Two bits in descriptor memory 1 and in the reference counts in mid-traffic: queue memory restart (status bit 2, enables cleared, beam maps kept, initialization again), no copy on a wrong beam, no cell before the uplinks are enabled again, then traffic flows.
+     - Node 12 injection with the scrubber off. One bit in a table entry: 5 cells delivered, corrected counter exactly 5, the entry reads back corrected with bit 30. Two bits: 4 cells dropped and counted as uncorrectable, bit 31 on read-back, and cells flow after a rewrite. One bit in descriptor memory 0 and in the reference counts with the scrubber on: cells delivered, corrected counter moves. Two bits in descriptor memory 1 and in the reference counts in mid-traffic: queue memory restart (status bit 2, enables cleared, beam maps kept, initialization again), no copy on a wrong beam, no cell before the uplinks are enabled again, then traffic flows. Then single errors in 16 idle entries, scrubbed at interval 1 while all four uplinks send cells cut after their first word (a lookup about every other cycle): the corrected counter moves by exactly 16, every entry reads back as written without bit 30, and every cut cell is counted as partial. One entry is given a single error twice at interval 32: the two corrections are one pass of 512 steps apart (136.5 us, within 6 us). Last, every node 12 register is read back after a write to each of them in turn: only the register written changes, and the uncorrectable counters still hold their counts.
      - S3
    * - test=reset_link seed=7
      - Six link resets of 640 ns with every channel held and cells queued: one with uplink 0 one word short of a full cell, one just before a core_clk edge, others at random phases. Ready must fall within 30 ns and no downlink nibble may appear during the reset. Queued cells must all leave afterwards (at most 3 a channel may be lost in the downlink buffers), partial counts only cut cells, status bit 3 is set and clears.
@@ -90,13 +90,13 @@ Runs
      - Core resets of 640 ns in mid-traffic at random phases, one with the assembler one word short. A table write in the first ring cycle after the reset ends must return status 11 and leave the entry empty, and work after initialization. An identity read in the first ring cycle after a reset must succeed. Registers read their reset values, no cell leaves until the table is written and the uplinks enabled. Ten core resets swept across the cycles of a ring read and a ring write: the read returns the identity or status 11, the write is done whole or not at all and touches no other register.
      - R6, R9, S4
    * - test=reset_ring seed=9
-     - Ring latency of 13 cycles. Ten ring resets swept across a table write and an identity read while traffic runs, which must go on untouched. The first reply after each is status 01 with data 0, the frame on the third edge is taken, and the cut write is done whole or not at all, with entry 0 unchanged. Then all three resets together in mid-traffic: identity, cleared registers, an empty table, and no cell before configuration.
+     - Ring latency of 13 cycles. Ten ring resets swept across a table write and an identity read while traffic runs, which must go on untouched. The first reply after each is status 01 with data 0, the frame on the third edge is taken, and the cut write is done whole or not at all, with entry 0 unchanged. Then all three resets together in mid-traffic: identity, cleared registers, an empty table, and no cell before configuration. Last, core_clk at half its rate (16.67 ns), so the core answers an access only after two ring cycles: reads of two registers with different values alternate on every node and each must return its own value, and on every uplink cells with a cell cut after one word between them must each get their own table entry.
      - R6, R9
    * - test=bist seed=10
-     - BIST from node 11 in idle (the parallel test of all twelve macros, between the lines ``FIGURE bist_start_ns`` and ``FIGURE bist_end_ns``) and in mid-traffic: running seen on node 11 and in the chip status, ready low, passed with no failing macro, enables cleared, initialization again, and traffic exact once the table is rewritten.
+     - BIST from node 11 in idle (the parallel test of all twelve macros, between the lines ``FIGURE bist_start_ns`` and ``FIGURE bist_end_ns``) and in mid-traffic: running seen on node 11 (in mid-traffic also in the chip status), ready low, passed with no failing macro, enables cleared, initialization again, and traffic exact once the table is rewritten. Before the idle test an enable write goes to node 0 alone, with no frame to fetch its result, and node 0 sees no frame until the test has ended: the enables must still read 0 after it.
      - R5
    * - test=broadcast seed=11
-     - Line-rate broadcast of alternating-bit payload (words of 0xAA and 0x55) from all four uplinks to every beam, limits 32, between the lines ``FIGURE broadcast_start_ns`` and ``FIGURE broadcast_end_ns``. Every uplink must keep line rate, and every copy and skip is accounted for.
+     - Line-rate broadcast of alternating-bit payload (words of 0xAA and 0x55) from all four uplinks to every beam, limits 32, between the lines ``FIGURE broadcast_start_ns`` and ``FIGURE broadcast_end_ns``. Every uplink must keep line rate, and every copy and skip is accounted for. Afterwards the descriptor pool is filled as in test=backpressure: every descriptor must be back in it.
      -
 
 The two power virus halves are the idle part of test=bist and test=broadcast.
@@ -109,7 +109,7 @@ In test=workload the bench records the time of the first nibble of every cell on
 Results
 -------
 
-These are the runs made in Verilator against the RTL as integrated into the repository, with the kit's SRAM, pad and cell models. The run times were taken on a machine busy with other jobs.
+These are the runs made in Verilator by the sign-off's bench check against the RTL as integrated into the repository (NUM_BEAMS 12), with the kit's SRAM, pad and cell models, four runs at a time. The run times were taken on a machine busy with other jobs.
 
 .. list-table::
    :header-rows: 1
@@ -120,58 +120,97 @@ These are the runs made in Verilator against the RTL as integrated into the repo
      - Run time
    * - test=workload seed=1
      - pass, FIGURE cell_interval_cycles 154 (153.61 on every uplink and channel)
-     - 356 us
-     - 0.8 s
+     - 331 us
+     - 0.7 s
    * - test=multicast seed=2
      - pass
-     - 437 us
-     - 1.0 s
+     - 425 us
+     - 1.3 s
    * - test=oversub seed=3
      - pass
-     - 540 us
-     - 1.2 s
+     - 499 us
+     - 1.5 s
    * - test=backpressure seed=4
-     - fail: ready falls after 500 cells while the buffer fills (12 cells still free), and after 56 cells of 16 copies (128 descriptors still free)
-     - 1132 us
-     - 2.4 s
+     - pass, ready fell with cell 493 of 504 and with descriptor 913 of 1008, 9 cells dropped as pool past ready
+     - 1257 us
+     - 2.8 s
    * - test=malformed seed=5
      - pass
-     - 298 us
-     - 0.6 s
+     - 699 us
+     - 2.3 s
    * - test=ecc seed=6
-     - pass
-     - 1112 us
-     - 2.5 s
+     - pass, 16 single errors scrubbed under lookups in 41.8 us, one entry scrubbed again after 134.6 us (136.5 us expected)
+     - 1974 us
+     - 3.8 s
    * - test=reset_link seed=7
      - pass
-     - 839 us
-     - 1.8 s
+     - 780 us
+     - 2.5 s
    * - test=reset_core seed=8
      - pass (5 of the 10 cut accesses ended well, 5 failed)
-     - 953 us
-     - 2.1 s
+     - 887 us
+     - 1.9 s
    * - test=reset_ring seed=9
      - pass (2 of the 5 cut table writes done)
-     - 746 us
-     - 1.6 s
+     - 1110 us
+     - 2.5 s
    * - test=bist seed=10
-     - pass, BIST takes 92.8 us
-     - 861 us
-     - 2.2 s
+     - pass, BIST takes 95.4 us in idle and 92.8 us in mid-traffic
+     - 797 us
+     - 1.7 s
    * - test=broadcast seed=11
      - pass
-     - 481 us
-     - 2.1 s
+     - 580 us
+     - 2.0 s
    * - test=reset_core seed=12
      - pass
-     - 946 us
-     - 2.3 s
+     - 880 us
+     - 2.4 s
 
-The twelve runs take 19 to 21 s together. Seeds 21 and 22 of every run gave the same results, and the project's simulator gives the same results as Verilator. An earlier state of the RTL also set status bit 3 after a core reset alone, which test=reset_core caught. Before the RTL was ready the bench was brought up against a behavioural model of the pins kept outside the repository, with ten seeded faults (label and beam rewrite, hold delay, order, ready threshold, partial, skip and ECC counters, the table access before initialization, the end of BIST), each of which failed its run.
+The twelve runs take 25.5 s together. Seeds 21 and 22 of every run also pass. An earlier state of the RTL also set status bit 3 after a core reset alone, which test=reset_core caught. Before the RTL was ready the bench was brought up against a behavioural model of the pins kept outside the repository, with ten seeded faults (label and beam rewrite, hold delay, order, ready threshold, partial, skip and ECC counters, the table access before initialization, the end of BIST), each of which failed its run. No check of this bench fails on the RTL itself.
 
-A line coverage build of Verilator over the twelve runs reaches 94% of the RTL's coverage points. The points left are mostly the test_mode arms of the reset and clock selection (held at 0 in every run), BIST compare failures (the macro models cannot be made to fail from the pins), a few collisions of the scrubber with functional writes, and the ring's busy reply, which no access through the pins can provoke since each result is fetched a whole frame later.
+The sign-off's coverage check over the twelve runs gives 98.4% of the RTL's lines and 96.5% of its branches. The points left are mostly the test_mode arms of the reset and clock selection (held at 0 in every run), BIST compare failures (the macro models cannot be made to fail from the pins), a few collisions of the scrubber with functional writes, and the ring's busy reply, which no access through the pins can provoke since each result is fetched a whole frame later.
+
+Mutants
+-------
+
+The sign-off's mutant check draws 30 mutants over all modules and 20 in control logic. The bench as it was before the checks above caught 21 of 30 and 15 of 20, on the draw of the RTL before its last change. This bench catches 29 of 30 and 18 of 20 on the draw of the present RTL (bars 26 and 14). A stuck bit in the matcher's choice between two channels for one beam, in the earlier draw only, is still not caught, for the reason given under Not covered. The table lists the mutants that needed the checks above, with the run that catches each, and the reason for each that still survives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by, or why not
+   * - A ring node that closes its handshake one ring cycle after the access starts
+     - test=reset_ring, where with the slow core the reply is that of the access before
+   * - An assembler that asks for a new lookup before the last result is back
+     - test=reset_ring, where with the slow core the cell after a cell cut after one word gets the cut cell's entry
+   * - A stuck bit of the scrubber's interval timer
+     - test=ecc, where the scrub pass is far shorter than 512 steps of the interval
+   * - A cell reserve of 8 in place of 12
+     - test=backpressure, where ready is still high with 493 cells held
+   * - A scrub write-back taken in a cycle that a lookup has
+     - test=ecc, where an entry reads back with bit 30 and is counted again
+   * - A scrub write-back of zero in place of the corrected word
+     - test=ecc, where the scrubbed entries read 0
+   * - Node 12 counter clears and the second injected bit decoded on other addresses
+     - test=ecc, in the write sweep of node 12
+   * - Node 0 repeating its held access
+     - test=bist, where the enable write is repeated over the end of the idle test
+   * - dl2_clk not inverted
+     - every run with traffic, where data changes on the rising edge of dl2_clk
+   * - A stuck bit of the matcher's grant word for one channel and beam
+     - test=malformed, once the turned maps put that beam on that channel
+   * - Two queue heads released at once for one free-list push
+     - test=malformed, where one descriptor is missing at the pool fill after the channels ran in step
+   * - The test-mode input of the core-side FIFO clear stuck at 1
+     - Survives. It acts only with test_mode at 1, which no run sets, and the read pointer follows the write pointer while the reset is held, so with the clocks running as the interface requires nothing shows at the pins.
+   * - An uplink's captured sof never reset
+     - Survives. The captured sof is used only together with the captured valid, which is reset, so no pin sequence can show it.
+   * - A start word that meets a partial cell, not counted as partial
+     - Survives. The receiver always puts an abort word between a cut cell and the next start word, and every reset flushes the FIFO, so the assembler never sees a start word on a partial cell.
 
 Not covered
 -----------
 
-Gate-level runs, sign-off's coverage and the mutants were not run here. Scan, the scan clock and capture timing are not a bench matter. The decoder ignoring ready is tried only with a full buffer and with the descriptors short, and an overflow of the uplink FIFO itself is never reached. A link reset is not swept over every cycle of a transfer, only over six phases a run, and the ring resets over ten. NUM_BEAMS other than the default is read from the identity register and used, but only 16 was run.
+Gate-level runs were not made here. Scan, the scan clock and capture timing are not a bench matter. The decoder ignoring ready is tried only with a full buffer and with the descriptors short, and an overflow of the uplink FIFO itself is never reached. A link reset is not swept over every cycle of a transfer, only over six phases a run, and the ring resets over ten. NUM_BEAMS other than the default is read from the identity register and used, but only the default 12 was run. test_mode is held at 0 in every run. The share of the copies that each channel takes of a beam that several channels serve is not checked, because the Cell switch interface asks only that each copy leaves on exactly one of them. The core clock is slowed to half its rate in test=reset_ring only. At 40 MHz an uplink at line rate already loses cells, which the interface does not cover, so the run stays at 60 MHz.

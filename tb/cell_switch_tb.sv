@@ -204,6 +204,14 @@ module cell_switch_tb;
   int          beam_deliveries [32];
   int          quiet_reports;
 
+  // downlink timing at the receiver
+  wire [5:0]   dl_pins [4];
+  wire         dl_clocks [4];
+  realtime     dl_change_time [4];
+  realtime     dl_rise_time [4];
+  realtime     reset_release_time;
+  int          timing_reports;
+
   // ready monitors
   bit ready_forbidden [4];
   int ready_reports;
@@ -228,6 +236,7 @@ module cell_switch_tb;
   int traffic_gap;
   int traffic_idle;
   bit hold_toggling;
+  bit cut_traffic_on;
 
   // ready watch of the backpressure run
   int cells_at_first_low;
@@ -449,6 +458,32 @@ module cell_switch_tb;
       end
     endtask
 
+    // Data must change at least 1.0 ns after and settle 3.5 ns before each rising edge of dlN_clk.
+    // Edges near a reset pin are left out, because a reset changes the outputs at once.
+    function automatic bit timing_watched();
+      return monitors_on && core_rst_n === 1'b1 && link_rst_n === 1'b1 && $realtime - reset_release_time > 200.0;
+    endfunction
+
+    function automatic void downlink_changed(int c);
+      if (timing_watched() && $realtime - dl_rise_time[c] < 1.0 && timing_reports < 8) begin
+        fail($sformatf("dl%0d data changed %0.3f ns after the rising edge of dl%0d_clk", c, $realtime - dl_rise_time[c], c));
+        timing_reports++;
+      end
+      dl_change_time[c] = $realtime;
+    endfunction
+
+    function automatic void downlink_rose(int c);
+      if (timing_watched() && $realtime - dl_change_time[c] < 3.5 && timing_reports < 8) begin
+        fail($sformatf("dl%0d data changed %0.3f ns before the rising edge of dl%0d_clk", c, $realtime - dl_change_time[c], c));
+        timing_reports++;
+      end
+      if (timing_watched() && $realtime - dl_rise_time[c] > 10.001 && dl_rise_time[c] > reset_release_time && timing_reports < 8) begin
+        fail($sformatf("dl%0d_clk rose %0.3f ns after its previous edge, link_clk runs at 10 ns", c, $realtime - dl_rise_time[c]));
+        timing_reports++;
+      end
+      dl_rise_time[c] = $realtime;
+    endfunction
+
     // reset pins, through the pin process
     function automatic void set_core_reset(bit value);
       core_rst_request = value;
@@ -565,6 +600,16 @@ module cell_switch_tb;
         return;
       end
       fail($sformatf("ring node %0d stayed busy for 10 attempts", node));
+    endtask
+
+    // one frame alone: its own reply is the result of the node's previous access
+    task automatic ring_post(int node, bit [1:0] op, int address, bit [31:0] data);
+      ring_frame frame;
+      frame = new(node, op, address, data);
+      ring_tx.push_back(frame);
+      ring_wait(frame, ring_tx.size() + ring_flight.size());
+      check(frame.replied && frame.reply_status == STATUS_OK,
+            $sformatf("frame to ring node %0d alone gave status %b", node, frame.reply_status));
     endtask
 
     task automatic ring_write(int node, int address, bit [31:0] data);
@@ -1137,6 +1182,35 @@ module cell_switch_tb;
     quiet_reports = 0;
   end
 
+  assign dl_pins[0] = {dl0_sof, dl0_valid, dl0_data};
+  assign dl_pins[1] = {dl1_sof, dl1_valid, dl1_data};
+  assign dl_pins[2] = {dl2_sof, dl2_valid, dl2_data};
+  assign dl_pins[3] = {dl3_sof, dl3_valid, dl3_data};
+  assign dl_clocks[0] = dl0_clk;
+  assign dl_clocks[1] = dl1_clk;
+  assign dl_clocks[2] = dl2_clk;
+  assign dl_clocks[3] = dl3_clk;
+
+  initial begin
+    for (int c = 0; c < 4; c++) begin
+      dl_change_time[c] = 0;
+      dl_rise_time[c] = 0;
+    end
+    reset_release_time = 0;
+    timing_reports = 0;
+  end
+
+  always @(posedge core_rst_n or posedge link_rst_n)
+    reset_release_time = $realtime;
+
+  for (genvar c = 0; c < 4; c++) begin : g_downlink_timing
+    always @(dl_pins[c])
+      env.downlink_changed(c);
+
+    always @(posedge dl_clocks[c])
+      env.downlink_rose(c);
+  end
+
   always @(posedge dl0_clk)
     env.receive_step(0);
 
@@ -1222,7 +1296,7 @@ module cell_switch_tb;
 
   initial begin
     if (!$value$plusargs("watchdog_us=%f", watchdog_us))
-      watchdog_us = 2500.0;
+      watchdog_us = 4000.0;
     #(watchdog_us * 1000.0);
     env.fail($sformatf("watchdog: run did not end within %0.0f us", watchdog_us));
     env.finish_run();
@@ -1253,6 +1327,7 @@ module cell_switch_tb;
     traffic_gap = 0;
     traffic_idle = 0;
     hold_toggling = 0;
+    cut_traffic_on = 0;
     for (int b = 0; b < 32; b++)
       beam_deliveries[b] = 0;
   end

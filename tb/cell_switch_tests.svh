@@ -81,24 +81,8 @@
       return whole;
     endfunction
 
-    // sustained line rate on all uplinks, no channel oversubscribed
-    task automatic test_workload();
-      int cells_per_uplink;
-      counter_snapshot start_counts;
-      realtime release_time;
-      realtime last_end;
-      real worst;
-      int figure;
-
-      if (!$value$plusargs("cells=%d", cells_per_uplink))
-        cells_per_uplink = 100;
-      start_chip();
-      write_unicast_entries();
-      write_default_maps();
-      snapshot_now(start_counts);
-      model.clear_counts();
-
-      // groups of eight cells, each uplink on its own channel, a new permutation per group
+    // groups of eight cells, each uplink on its own channel, a new permutation per group
+    task automatic queue_permuted_cells(int cells_per_uplink);
       for (int k = 0; k < cells_per_uplink; k += 8) begin
         int permutation[4];
         for (int i = 0; i < 4; i++)
@@ -120,6 +104,26 @@
             void'(send_cell(u, unicast_entry(channel + 4 * rng.below(beams_here))));
           end
       end
+    endtask
+
+    // sustained line rate on all uplinks, no channel oversubscribed
+    task automatic test_workload();
+      int cells_per_uplink;
+      counter_snapshot start_counts;
+      realtime release_time;
+      realtime last_end;
+      real worst;
+      int figure;
+
+      if (!$value$plusargs("cells=%d", cells_per_uplink))
+        cells_per_uplink = 100;
+      start_chip();
+      write_unicast_entries();
+      write_default_maps();
+      snapshot_now(start_counts);
+      model.clear_counts();
+
+      queue_permuted_cells(cells_per_uplink);
 
       // the channels start with a backlog of about five cells, so they never run dry
       set_holds(1);
@@ -358,13 +362,63 @@
       join_none
     endtask
 
+    // Cells of NUM_BEAMS copies on beams that no channel serves, then single copies, until fewer than
+    // 8 times NUM_BEAMS descriptors are free: ready is high before that copy and low after it, so a
+    // descriptor lost anywhere earlier in the run shows here. The queues must be empty at the start.
+    task automatic fill_descriptors(int entry, int bulk_cells);
+      counter_snapshot lengths;
+      int start_cells;
+      int threshold;
+      int bulk;
+      int in_use;
+
+      start_cells = tx_cells[0] + tx_cells[1] + tx_cells[2] + tx_cells[3];
+      threshold = (POOL_DESCRIPTORS_BESIDE_QUEUES - num_beams - 8 * num_beams) / num_beams + 1;
+      bulk = (bulk_cells < threshold - 5 ? bulk_cells : threshold - 5) / 4 * 4;
+      watch_first_low();
+      for (int u = 0; u < 4; u++) begin
+        traffic_entries[u] = '{entry};
+        traffic_left[u] = bulk / 4;
+      end
+      wait_sent(100);
+      for (int cells = bulk + 1; cells < threshold; cells++) begin
+        #2000.0;
+        for (int u = 0; u < 4; u++)
+          check(ready_seen[u], $sformatf("ul%0d_ready low with %0d descriptors in use, %0d free", u, (cells - 1) * num_beams,
+                                         POOL_DESCRIPTORS_BESIDE_QUEUES - num_beams - (cells - 1) * num_beams));
+        void'(send_cell(cells % 4, entry));
+        wait_sent(20);
+      end
+      in_use = (threshold - 1) * num_beams;
+      while (POOL_DESCRIPTORS_BESIDE_QUEUES - num_beams - in_use >= 8 * num_beams) begin
+        #2000.0;
+        for (int u = 0; u < 4; u++)
+          check(ready_seen[u], $sformatf("ul%0d_ready low with %0d descriptors in use, %0d free", u, in_use,
+                                         POOL_DESCRIPTORS_BESIDE_QUEUES - num_beams - in_use));
+        void'(send_cell(in_use % 4, unicast_entry(in_use % num_beams)));
+        wait_sent(20);
+        in_use++;
+      end
+      #2000.0;
+      watch_ready = 0;
+      for (int u = 0; u < 4; u++)
+        check(!ready_seen[u], $sformatf("ul%0d_ready high with %0d descriptors free, fewer than %0d", u,
+                                        POOL_DESCRIPTORS_BESIDE_QUEUES - num_beams - in_use, 8 * num_beams));
+      check(cells_at_first_low - start_cells == threshold - 1 + in_use - (threshold - 1) * num_beams,
+            $sformatf("ready fell after %0d cells, expected with the cell that took descriptor %0d", cells_at_first_low - start_cells, in_use));
+      lengths = new();
+      read_counters(lengths, 0, 0, 0, 1, 0);
+      last_counts_valid = 0;
+      for (int b = 0; b < num_beams; b++)
+        check(lengths.length[b] == model.pending_count(b),
+              $sformatf("beam %0d holds %0d descriptors with the pool nearly empty, %0d copies queued", b, lengths.length[b], model.pending_count(b)));
+    endtask
+
     task automatic test_backpressure();
       counter_snapshot start_counts;
       int start_cells;
-      int threshold;
       int ignore_first[4];
       bit [31:0] maps[4];
-      realtime limit;
       counter_snapshot end_counts;
       int cuts;
       int dropped;
@@ -391,19 +445,34 @@
       set_holds(0);
       wait_delivered(300, "holds");
 
-      // the buffer fills with every channel held: ready falls only with fewer than 12 cells free
-      set_holds(1);
+      // The buffer fills while no channel serves any beam, so every accepted cell stays. Single cells
+      // at the end give the exact level: ready high with 492 cells held, low from the 493rd on.
+      for (int c = 0; c < 4; c++)
+        maps[c] = 0;
+      write_maps(maps);
       start_cells = tx_cells[0] + tx_cells[1] + tx_cells[2] + tx_cells[3];
       watch_first_low();
-      traffic_unicast(150);
-      limit = $realtime + 200000.0;
-      while ((ready_seen[0] || ready_seen[1] || ready_seen[2] || ready_seen[3]) && $realtime < limit)
-        #1000.0;
-      #5000.0;
+      traffic_unicast(120);
+      wait_sent(300);
+      for (int held = 481; held <= BUFFER_CELLS - 11; held++) begin
+        #3000.0;
+        for (int u = 0; u < 4; u++)
+          check(ready_seen[u], $sformatf("ul%0d_ready low with %0d of %0d buffer cells held", u, held - 1, BUFFER_CELLS));
+        void'(send_cell(held % 4, unicast_entry(rng.below(num_beams))));
+        wait_sent(20);
+      end
+      #3000.0;
+      for (int u = 0; u < 4; u++)
+        check(!ready_seen[u], $sformatf("ul%0d_ready high with %0d of %0d buffer cells held, fewer than 12 free", u,
+                                        BUFFER_CELLS - 11, BUFFER_CELLS));
+      check(cells_at_first_low - start_cells == BUFFER_CELLS - 11,
+            $sformatf("ready fell after %0d cells, expected with cell %0d of %0d", cells_at_first_low - start_cells,
+                      BUFFER_CELLS - 11, BUFFER_CELLS));
+
+      // the 16 nibbles after ready fell are taken
+      traffic_unicast(2);
+      #4000.0;
       watch_ready = 0;
-      check(cells_at_first_low >= 0, "ready never fell with the buffer full");
-      check(cells_at_first_low < 0 || cells_at_first_low - start_cells >= BUFFER_CELLS - 11,
-            $sformatf("ready fell after %0d cells, while at least 12 of %0d buffer cells were still free", cells_at_first_low - start_cells, BUFFER_CELLS));
       note($sformatf("buffer full: ready fell after %0d cells, up to %0d nibbles sent after it", cells_at_first_low - start_cells,
                      max_nibbles_after_low[0]));
       check(max_nibbles_after_low[0] == READY_CREDIT, "the driver never used the 16 nibbles after ready fell");
@@ -418,10 +487,7 @@
       wait_sent(200);
       for (int u = 0; u < 4; u++)
         honour_ready[u] = 1;
-      for (int c = 0; c < 4; c++) begin
-        set_hold(c, 0);
-        #2000.0;
-      end
+      write_default_maps();
       wait_settled(400, "buffer full");
       for (int u = 0; u < 4; u++)
         check(model.cells_lost_before(u, ignore_first[u]) == 0,
@@ -429,30 +495,16 @@
       check_counters_conserved(start_counts, "buffer full and ready ignored", 0);
       delivered_traffic(8, "after overflow");
 
-      // the descriptor reserve: sixteen copies a cell on beams that no channel serves
+      // The descriptor reserve: NUM_BEAMS copies a cell on beams that no channel serves. Ready is high
+      // while 8 times NUM_BEAMS descriptors or more are free and falls with the cell that leaves fewer.
       for (int c = 0; c < 4; c++)
         maps[c] = 0;
       write_maps(maps);
       write_entry(70, model.beam_mask_all(), 70);
       snapshot_now(start_counts);
       model.clear_counts();
-      start_cells = tx_cells[0] + tx_cells[1] + tx_cells[2] + tx_cells[3];
-      watch_first_low();
-      for (int u = 0; u < 4; u++) begin
-        traffic_entries[u] = '{70};
-        traffic_left[u] = 20;
-      end
-      #40000.0;
-      watch_ready = 0;
-      threshold = (POOL_DESCRIPTORS_BESIDE_QUEUES - num_beams - 8 * num_beams) / num_beams + 1;
-      check(cells_at_first_low >= 0, "ready never fell with the descriptor pool nearly empty");
-      check(cells_at_first_low < 0 || cells_at_first_low - start_cells >= threshold,
-            $sformatf("ready fell after %0d cells of %0d copies, the reserve allows %0d", cells_at_first_low - start_cells, num_beams, threshold));
-      traffic_stop();
+      fill_descriptors(70, 40);
       cuts = 0;
-      for (int u = 0; u < 4; u++)
-        if (abort_uplink(u, $realtime) > 0)
-          cuts++;
       check_counters_exact(start_counts, "descriptor reserve");
 
       // ready ignored with the descriptors short: cells are dropped whole and counted as pool
@@ -478,8 +530,9 @@
                 delta(end_counts.uplink[u][UPLINK_PARTIAL], start_counts.uplink[u][UPLINK_PARTIAL]);
       end
       for (int b = 1; b < num_beams; b++)
-        check(end_counts.length[b] == end_counts.length[0],
-              $sformatf("beam %0d holds %0d descriptors, beam 0 %0d, with every cell sent to all beams", b, end_counts.length[b], end_counts.length[0]));
+        check(model.pending_count(b) - end_counts.length[b] == dropped,
+              $sformatf("beam %0d lost %0d copies, beam 0 %0d, with every cell sent to all beams", b,
+                        model.pending_count(b) - end_counts.length[b], dropped));
       check(pool >= 1, $sformatf("no pool drop with 16 cells of %0d copies sent past ready", num_beams));
       check(lost >= dropped && lost <= dropped + cuts,
             $sformatf("%0d cells dropped with the descriptors short, pool and partial counters give %0d", dropped, lost));
@@ -489,6 +542,7 @@
     // malformed frames: sof inside a cell, short last cells, empty masks
     task automatic test_malformed();
       counter_snapshot start_counts;
+      bit [31:0] maps[4];
       int positions[$];
       bit [31:0] value;
 
@@ -540,6 +594,29 @@
       wait_delivered(300, "malformed");
       check_counters_exact(start_counts, "malformed");
 
+      // every beam on every channel in turn
+      snapshot_now(start_counts);
+      model.clear_counts();
+      for (int turn = 1; turn < 4; turn++) begin
+        for (int c = 0; c < 4; c++)
+          maps[c] = default_map((c + turn) % 4);
+        write_maps(maps);
+        traffic_unicast(6);
+        wait_delivered(200, $sformatf("maps turned by %0d", turn));
+        model.settle_maps();
+      end
+
+      // Channels released together after a backlog run in step and release several queue heads in one
+      // cycle. Every descriptor must be back in the pool afterwards.
+      write_default_maps();
+      set_holds(1);
+      queue_permuted_cells(24);
+      #8000.0;
+      set_holds(0);
+      wait_delivered(200, "channels in step");
+      model.settle_maps();
+      check_counters_exact(start_counts, "turned maps and channels in step");
+
       // any write clears a counter, and only that one
       ring_write(NODE_UPLINK + 0, UPLINK_PARTIAL, 32'h1234);
       ring_write(NODE_UPLINK + 2, UPLINK_EMPTY, 0);
@@ -553,6 +630,13 @@
       ring_read(NODE_UPLINK + 0, UPLINK_CELLS, value);
       check(value == last_counts.uplink[0][UPLINK_CELLS], $sformatf("uplink 0 cells counter reads %0d after another counter was cleared", value));
       last_counts_valid = 0;
+
+      for (int c = 0; c < 4; c++)
+        maps[c] = 0;
+      write_maps(maps);
+      write_limits(1023);
+      write_entry(90, model.beam_mask_all(), 90);
+      fill_descriptors(90, 64);
     endtask
 
     // memory errors injected through node 12
@@ -705,6 +789,211 @@
       // two bits flipped in descriptor memory 1 and in the reference counts: queue memory restart
       queue_restart(2, 2, 21);
       queue_restart(3, 5, 14);
+
+      // no double error is injected from here on, so the uncorrectable counters stand
+      ecc_before = new();
+      read_ecc(ecc_before);
+      scrub_under_lookups();
+      scrub_rate();
+      check_error_register_writes(ecc_before);
+    endtask
+
+    // table memory counters of node 12, read alone
+    task automatic read_table_errors(output int corrected, output int uncorrectable);
+      bit [31:0] value;
+      ring_read(NODE_ECC, 1, value);
+      corrected = value;
+      ring_read(NODE_ECC, 5, value);
+      uncorrectable = value;
+    endtask
+
+    task automatic wait_corrected(input int base, input int target, input real timeout_us, output realtime seen);
+      bit [31:0] value;
+      realtime limit;
+      limit = $realtime + timeout_us * 1000.0;
+      seen = 0;
+      forever begin
+        ring_read(NODE_ECC, 1, value);
+        if (delta(value, base) >= target) begin
+          seen = $realtime;
+          check(delta(value, base) == target, $sformatf("table corrected counter moved by %0d, expected %0d", delta(value, base), target));
+          return;
+        end
+        if ($realtime > limit) begin
+          fail($sformatf("table corrected counter moved by %0d of %0d in %0.0f us", delta(value, base), target, timeout_us));
+          return;
+        end
+      end
+    endtask
+
+    // cells cut after their first word on every uplink at random lengths, so lookups arrive about every
+    // other cycle and at no fixed phase
+    task automatic cut_traffic_start();
+      cut_traffic_on = 1;
+      fork
+        while (cut_traffic_on) begin
+          @(posedge link_clk);
+          for (int u = 0; u < 4; u++)
+            if (cut_traffic_on && tx_queue[u].size() < 3)
+              send_cut(u, unicast_entry(rng.below(num_beams)), 8 + rng.below(4));
+        end
+      join_none
+    endtask
+
+    task automatic cut_traffic_stop();
+      cut_traffic_on = 0;
+      @(posedge link_clk);
+      for (int u = 0; u < 4; u++)
+        void'(send_cell(u, unicast_entry(rng.below(num_beams))));
+    endtask
+
+    // Single errors in idle entries, scrubbed while the uplinks keep the table busy with lookups:
+    // each corrected word is written back once, so it is counted once and reads back clean.
+    task automatic scrub_under_lookups();
+      int entries[16];
+      bit [31:0] words[16];
+      ring_frame operations[$];
+      ring_frame frame;
+      counter_snapshot start_counts;
+      bit [31:0] value;
+      int corrected;
+      int uncorrectable;
+      int corrected_after;
+      int uncorrectable_after;
+      realtime started;
+      realtime seen;
+
+      ring_write(NODE_ECC, 9, 64 << 4);
+      read_table_errors(corrected, uncorrectable);
+      ring_write(NODE_ECC, 0, inject_word(0, 0, 0, 0));
+      for (int k = 0; k < 16; k++) begin
+        entries[k] = 130 + 23 * k;
+        words[k] = model.entry_word(32'd1 << (k % num_beams), 500 + k);
+        model.set_entry(entries[k], 32'd1 << (k % num_beams), 500 + k);
+        frame = new(NODE_TABLE, RING_WRITE, entries[k], words[k]);
+        operations.push_back(frame);
+        if (k < 15) begin
+          frame = new(NODE_ECC, RING_WRITE, 0, inject_word(0, (2 * k + 3) % 32, 0, 0));
+          operations.push_back(frame);
+        end
+      end
+      ring_many(operations);
+      ring_read(NODE_ECC, 0, value);
+      check(!value[31], "inject register still armed after the sixteen table writes");
+
+      snapshot_now(start_counts);
+      model.clear_counts();
+      model.allow_skips = 0;
+      cut_traffic_start();
+      #2000.0;
+      started = $realtime;
+      ring_write(NODE_ECC, 9, (1 << 4) | 1);
+      wait_corrected(corrected, 16, 400, seen);
+      note($sformatf("sixteen single errors scrubbed under lookups in %0.1f us", (seen - started) / 1000.0));
+      ring_write(NODE_ECC, 9, 64 << 4);
+      cut_traffic_stop();
+      wait_delivered(100, "cells cut after one word");
+      check_counters_exact(start_counts, "cells cut after one word");
+
+      read_table_errors(corrected_after, uncorrectable_after);
+      check(delta(corrected_after, corrected) == 16,
+            $sformatf("table corrected counter %0d after scrubbing sixteen single errors", delta(corrected_after, corrected)));
+      check(delta(uncorrectable_after, uncorrectable) == 0, "table uncorrectable counter moved while scrubbing single errors");
+      for (int k = 0; k < 16; k++) begin
+        ring_read(NODE_TABLE, entries[k], value);
+        check(value == words[k], $sformatf("table entry %0d reads %08h after its single error was scrubbed, written %08h",
+                                           entries[k], value, words[k]));
+      end
+      read_table_errors(corrected_after, uncorrectable_after);
+      check(delta(corrected_after, corrected) == 16,
+            $sformatf("table corrected counter %0d after reading back sixteen scrubbed entries", delta(corrected_after, corrected)));
+    endtask
+
+    // The scrubber comes back to an entry after one pass of 512 steps, interval cycles apart.
+    task automatic scrub_rate();
+      int interval;
+      int corrected;
+      int uncorrectable;
+      int entry;
+      realtime first;
+      realtime second;
+      real pass_ns;
+      bit [31:0] value;
+
+      interval = 32;
+      entry = 505;
+      pass_ns = 512.0 * interval * core_period_ns;
+      read_table_errors(corrected, uncorrectable);
+      ring_write(NODE_ECC, 0, inject_word(0, 7, 0, 0));
+      write_entry(entry, 32'h21, 505);
+      ring_write(NODE_ECC, 9, (interval << 4) | 1);
+      wait_corrected(corrected, 1, pass_ns / 1000.0 + 20.0, first);
+      ring_write(NODE_ECC, 0, inject_word(0, 11, 0, 0));
+      write_entry(entry, 32'h21, 505);
+      wait_corrected(corrected, 2, pass_ns / 1000.0 + 20.0, second);
+      ring_write(NODE_ECC, 9, 64 << 4);
+      note($sformatf("scrub pass at interval %0d: %0.1f us between corrections of one entry, %0.1f us expected",
+                     interval, (second - first) / 1000.0, pass_ns / 1000.0));
+      check(second - first > pass_ns - 6000.0 && second - first < pass_ns + 6000.0,
+            $sformatf("one entry scrubbed again after %0.1f us, a pass of 512 steps of %0d cycles takes %0.1f us",
+                      (second - first) / 1000.0, interval, pass_ns / 1000.0));
+      ring_read(NODE_TABLE, entry, value);
+      check(value == model.entry_word(32'h21, 505), $sformatf("table entry %0d reads %08h after the scrubber corrected it", entry, value));
+    endtask
+
+    // every node 12 register read back after each write: only the register written changes
+    task automatic read_error_registers(output bit [31:0] values [10]);
+      ring_frame operations[$];
+      ring_frame frame;
+      for (int a = 0; a < 10; a++) begin
+        frame = new(NODE_ECC, RING_READ, a, 0);
+        operations.push_back(frame);
+      end
+      ring_many(operations);
+      for (int a = 0; a < 10; a++)
+        values[a] = operations[a].reply_data;
+    endtask
+
+    task automatic check_error_register_writes(counter_snapshot standing);
+      bit [31:0] expected [10];
+      bit [31:0] values [10];
+      bit [31:0] written;
+      int order [10];
+      int nonzero;
+
+      order = '{0, 9, 1, 2, 3, 4, 5, 6, 7, 8};
+      ring_write(NODE_ECC, 9, 64 << 4);
+      read_error_registers(expected);
+      nonzero = 0;
+      for (int a = 1; a <= 8; a++)
+        if (expected[a] != 0)
+          nonzero++;
+      note($sformatf("node 12 counters before the write sweep: %0d of 8 not zero", nonzero));
+      for (int a = 5; a <= 8; a++)
+        check(expected[a] == standing.ecc[a - 1], $sformatf("node 12 uncorrectable counter %03h reads %0d, %0d before the single errors",
+                                                            a, expected[a], standing.ecc[a - 1]));
+      for (int i = 0; i < 10; i++) begin
+        int address;
+        address = order[i];
+        if (address == 0)
+          written = inject_word(2, 13, 22, 1) & ~(32'd1 << 31);
+        else if (address == 9)
+          written = 32'h5A50;
+        else
+          written = 32'hFFFF;
+        ring_write(NODE_ECC, address, written);
+        if (address == 0)
+          expected[0] = written;
+        else if (address == 9)
+          expected[9] = written & 32'hFFF1;
+        else
+          expected[address] = 0;
+        read_error_registers(values);
+        for (int a = 0; a < 10; a++)
+          check(values[a] == expected[a], $sformatf("node 12 address %03h reads %08h after a write of %08h to address %03h, expected %08h",
+                                                   a, values[a], written, address, expected[a]));
+      end
+      ring_write(NODE_ECC, 9, (64 << 4) | 1);
     endtask
 
     // link reset alone, in mid-traffic with cells queued
@@ -1140,6 +1429,81 @@
       traffic_unicast(12);
       wait_delivered(200, "after all resets");
       check_counters_exact(zero, "after all resets");
+      slow_core_accesses();
+    endtask
+
+    // With core_clk at half its rate the core answers a ring access only after two ring cycles. Every
+    // reply must still be the result of its own access, so reads of registers with different values
+    // alternate on every node. An uplink at line rate still fits at this rate.
+    task automatic slow_core_accesses();
+      counter_snapshot counts;
+      counter_snapshot start_counts;
+      bit [31:0] value;
+      bit [31:0] identity;
+      int saved_high;
+      int saved_low;
+
+      counts = last_counts;
+      ring_read(NODE_CHIP, 0, identity);
+      saved_high = core_high_ps;
+      saved_low = core_low_ps;
+      core_high_ps = 8333;
+      core_low_ps = 8333;
+      #1000.0;
+      for (int pass = 0; pass < 2; pass++) begin
+        ring_read(NODE_CHIP, 0, value);
+        check(value == identity, $sformatf("identity reads %08h with a slow core", value));
+        ring_read(NODE_CHIP, 1, value);
+        check(value == 32'hF, $sformatf("control reads %08h with a slow core", value));
+        for (int u = 0; u < 4; u++) begin
+          ring_read(NODE_UPLINK + u, UPLINK_CELLS, value);
+          check(value == counts.uplink[u][UPLINK_CELLS],
+                $sformatf("uplink %0d cells counter reads %0d with a slow core, %0d before", u, value, counts.uplink[u][UPLINK_CELLS]));
+          ring_read(NODE_UPLINK + u, UPLINK_PARTIAL, value);
+          check(value == counts.uplink[u][UPLINK_PARTIAL],
+                $sformatf("uplink %0d partial counter reads %0d with a slow core, %0d before", u, value, counts.uplink[u][UPLINK_PARTIAL]));
+        end
+        for (int c = 0; c < 4; c++) begin
+          ring_read(NODE_CHANNEL + c, 0, value);
+          check(value == model.beam_map[c], $sformatf("channel %0d map reads %08h with a slow core", c, value));
+          ring_read(NODE_CHANNEL + c, 1, value);
+          check(value == counts.channel[c], $sformatf("channel %0d cells counter reads %0d with a slow core, %0d before", c, value, counts.channel[c]));
+        end
+        ring_write(NODE_BEAMS, 6, 100 + pass);
+        ring_read(NODE_BEAMS, 6, value);
+        check(value == 100 + pass, $sformatf("beam 6 limit reads %0d with a slow core, written %0d", value, 100 + pass));
+        ring_read(NODE_BEAMS, 'h40 + 6, value);
+        check(value == 0, $sformatf("beam 6 length reads %0d with a slow core", value));
+        ring_read(NODE_TABLE, unicast_entry(3), value);
+        check(value == model.table_entry[unicast_entry(3)], $sformatf("table entry %0d reads %08h with a slow core", unicast_entry(3), value));
+        ring_read(NODE_TABLE, 0, value);
+        check(value == 0, $sformatf("table entry 0 reads %08h with a slow core", value));
+        ring_read(NODE_BIST, 1, value);
+        check(value == 0, $sformatf("BIST status reads %08h with a slow core", value));
+        ring_read(NODE_ECC, 9, value);
+        check(value[15:0] == ((64 << 4) | 1), $sformatf("scrub register reads %08h with a slow core", value));
+        ring_read(NODE_ECC, 1, value);
+        check(value == 0, $sformatf("table corrected counter reads %0d with a slow core", value));
+      end
+
+      // With the slow core the start word after a cell cut after one word is taken before the cut
+      // cell's lookup has returned, and the next cell must still get its own entry.
+      snapshot_now(start_counts);
+      model.clear_counts();
+      model.allow_skips = 0;
+      for (int u = 0; u < 4; u++)
+        for (int k = 0; k < 8; k++) begin
+          void'(send_cell(u, unicast_entry(rng.below(num_beams)), 0, k == 0 ? 30 * u : 0));
+          send_cut(u, unicast_entry(rng.below(num_beams)), 8 + rng.below(4));
+          void'(send_cell(u, unicast_entry(rng.below(num_beams))));
+        end
+      wait_delivered(300, "cut cells with a slow core");
+      check_counters_exact(start_counts, "cut cells with a slow core");
+
+      core_high_ps = saved_high;
+      core_low_ps = saved_low;
+      #1000.0;
+      write_limit(6, 64);
     endtask
 
     // memory BIST from node 11, in idle and in mid-traffic
@@ -1152,16 +1516,24 @@
 
       started = $realtime;
       last_counts_valid = 0;
+
+      // In idle the last access to node 0 is an enable write whose result is never fetched, and node 0
+      // sees no frame until the test has ended: the end of the test must still clear the enables.
+      if (figures)
+        ring_post(NODE_CHIP, RING_WRITE, 1, 4'hF);
       if (figures)
         $display("FIGURE bist_start_ns %0d", $rtoi($realtime));
       ring_write(NODE_BIST, 0, 1);
       running_seen = 0;
-      chip_running_seen = 0;
+      chip_running_seen = figures;
       limit = $realtime + 4000000.0;
       forever begin
         ring_read(NODE_BIST, 1, value);
-        if (value[0])
+        if (value[0]) begin
           running_seen = 1;
+          for (int u = 0; u < 4; u++)
+            ready_forbidden[u] = 1;
+        end
         if (value[1] && !value[0])
           break;
         if (!chip_running_seen && value[0]) begin
@@ -1243,6 +1615,7 @@
     // power virus, second half: line-rate broadcast of alternating-bit payload
     task automatic test_broadcast();
       counter_snapshot start_counts;
+      bit [31:0] maps[4];
       int cells;
 
       if (!$value$plusargs("cells=%d", cells))
@@ -1267,4 +1640,13 @@
         check(tx_cells[u] == cells, $sformatf("uplink %0d sent %0d of %0d cells", u, tx_cells[u], cells));
       wait_settled(300, "broadcast");
       check_counters_conserved(start_counts, "broadcast");
+
+      // every descriptor back in the pool after the broadcast
+      for (int c = 0; c < 4; c++)
+        maps[c] = 0;
+      write_maps(maps);
+      write_limits(1023);
+      write_unicast_entries();
+      model.allow_skips = 0;
+      fill_descriptors(90, 64);
     endtask
