@@ -30,7 +30,7 @@ synth_env = SYNTH_BUILD=$(FLOW_BUILD) SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_FILE
 
 FLOW_SCRIPTS := flow/settings.tcl flow/load.tcl
 
-.PHONY: synth floorplan place picture ci-flow early equivalence check-floorplan test-floorplan-check clean-flow FORCE
+.PHONY: synth floorplan place cts picture ci-flow early equivalence check-floorplan test-floorplan-check clean-flow FORCE
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/placed.def
@@ -91,6 +91,25 @@ $(eval $(call inputs,detail_place,$(BUILD)/scan_stitch.odb flow/detail_place.tcl
 $(BUILD)/detail_place.odb $(BUILD)/placed.def: $(BUILD)/detail_place.inputs
 	$(call stage,detail_place)
 
+# Clock trees and repair at both corners, then the chains' hold in shift
+$(eval $(call inputs,cts,$(BUILD)/detail_place.odb flow/cts.tcl flow/report.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS),$(PNR_VERSION)))
+$(BUILD)/cts.odb: $(BUILD)/cts.inputs
+	$(call stage,cts)
+
+$(eval $(call inputs,scan_hold,$(BUILD)/cts.odb flow/scan_hold.tcl flow/report.tcl $(FLOW_SCRIPTS) constraints/shift.sdc constraints/common.tcl,$(PNR_VERSION)))
+$(BUILD)/scan_hold.odb: $(BUILD)/scan_hold.inputs
+	$(call stage,scan_hold)
+
+# Timing after the trees, each mode and corner in a session of its own: a generated clock's latency mixes the
+# corners of one session.
+TIMING_RUNS := func_slow func_fast shift_slow shift_fast
+$(BUILD)/scan_hold_%_timing.txt: $(BUILD)/scan_hold.odb flow/timing.tcl flow/report.tcl $(CONSTRAINTS) constraints/shift.sdc
+	@run=$*; TIMING_STAGE=scan_hold TIMING_SDC=constraints/$${run%_*}.sdc TIMING_CORNER=$${run#*_} \
+	  $(PNR) -log $(BUILD)/timing_$*.log flow/timing.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/timing_$*.log; exit 1; }
+	@echo "timing: $@"
+
+cts: $(addprefix $(BUILD)/scan_hold_,$(addsuffix _timing.txt,$(TIMING_RUNS)))
+
 $(eval $(call inputs,picture,$(BUILD)/placed.def flow/picture.tcl $(FLOW_SCRIPTS),$(IMAGE_VERSION)))
 $(BUILD)/placed.png: $(BUILD)/picture.inputs
 	@$(IMAGE) -log $(BUILD)/picture.log flow/picture.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
@@ -113,8 +132,10 @@ ci-flow: $(BUILD)/scan_stitch.odb
 scan-shift-flow: $(BUILD)/scan_stitch.v $(BUILD)/scan_chains.txt
 	@$(MAKE) --no-print-directory scan-shift NETLIST=$(BUILD)/scan_stitch.v CHAINS=$(BUILD)/scan_chains.txt
 
-check-floorplan: $(BUILD)/detail_place.odb
-	@CHECK_DB=$(FLOW_BUILD)/detail_place.odb $(PNR) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
+# The floorplan and scan check on a later stage's database: make check-floorplan CHECK_STAGE=scan_hold
+CHECK_STAGE ?= detail_place
+check-floorplan: $(BUILD)/$(CHECK_STAGE).odb
+	@CHECK_DB=$(FLOW_BUILD)/$(CHECK_STAGE).odb $(PNR) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
 	  status=$$?; grep -h "^FAIL\|^floorplan check" $(BUILD)/check_floorplan.log; exit $$status
 
 # The check must fail on the planted faults, and name each of them

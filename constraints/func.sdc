@@ -6,8 +6,22 @@ create_clock -name link_clk -period 10.0 [get_ports link_clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 
 # Forwarded downlink clocks: link_clk inverted beside the output registers, each through its own pad
+# Before the tree is built the link clock is ideal, and a clock generated on the port would reach it with no delay
+# while its data takes the 4 ns of an output pad. Until then each forwarded clock starts at its inverter's input as
+# a leaf of the ideal tree, with no latency and no slew there, just as at the output registers, and is propagated
+# through the placed inverter and pad.
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 foreach channel {0 1 2 3} {
-    create_generated_clock -name dl${channel}_clk -source [get_ports link_clk] -divide_by 1 -invert [get_ports dl${channel}_clk]
+    if {$tree_built} {
+        create_generated_clock -name dl${channel}_clk -source [get_ports link_clk] -divide_by 1 -invert [get_ports dl${channel}_clk]
+    } else {
+        set leaf [get_pins u_core.gen_channel\[$channel\].u_channel.u_clock_inverter.u_cell/A]
+        create_generated_clock -name dl${channel}_leaf -source [get_ports link_clk] -divide_by 1 $leaf
+        create_generated_clock -name dl${channel}_clk -source $leaf -master_clock dl${channel}_leaf -divide_by 1 -invert \
+            [get_ports dl${channel}_clk]
+        set_propagated_clock [get_clocks [list dl${channel}_leaf dl${channel}_clk]]
+        set_assigned_transition 0 $leaf
+    }
 }
 
 # Test controls
@@ -86,3 +100,26 @@ set_false_path -hold -from [clocked link_clk -cells {*.u_fifo.storage*}] -to [ge
 set_false_path -hold -from [clocked core_clk -cells {*.u_fifo.storage*}] -to [get_clocks link_clk]
 set_false_path -hold -from [clocked ring_clk -cells {*.held_*}] -to [get_clocks core_clk]
 set_false_path -hold -from [clocked core_clk -cells {*.reply_*}] -to [get_clocks ring_clk]
+
+# Scan hops between clocks
+# scan_en is held low in the mission modes, so no flop ever captures its scan input (SCD). The chains still join
+# the clock domains wherever neighbouring flops belong to different clocks, and the library checks those pins
+# whatever the enable, so such a hop is bounded like the crossings above and kept out of the hold check. The bound
+# is the core period, the shortest of all. Hops within one clock keep their ordinary timing. all_registers also
+# counts the link and ring registers for core_clk, which reaches them through the clock muxes in test mode only, so
+# they are taken out of core_clk's set. The scan flops exist only from the layout's scan stage on, so synthesis and
+# the first layout stages find none.
+set scan_inputs [dict create link_clk [clocked link_clk -data_pins {*/SCD}] ring_clk [clocked ring_clk -data_pins {*/SCD}]]
+set behind_muxes {}
+foreach pin [concat [dict get $scan_inputs link_clk] [dict get $scan_inputs ring_clk]] {
+    dict set behind_muxes [get_full_name $pin] 1
+}
+dict set scan_inputs core_clk [lmap pin [clocked core_clk -data_pins {*/SCD}] {
+    expr {[dict exists $behind_muxes [get_full_name $pin]] ? [continue] : $pin}
+}]
+foreach {to from} {core_clk {link_clk ring_clk} link_clk {core_clk ring_clk} ring_clk {core_clk link_clk}} {
+    if {[llength [dict get $scan_inputs $to]]} {
+        set_max_delay 8.333 -ignore_clock_latency -from [get_clocks $from] -to [dict get $scan_inputs $to]
+        set_false_path -hold -from [get_clocks $from] -to [dict get $scan_inputs $to]
+    }
+}

@@ -4,6 +4,13 @@
 # The link and ring trees are switched to core_clk by their clock muxes under test_mode.
 create_clock -name core_clk -period 40.0 [get_ports core_clk]
 
+# Forwarded clocks
+# The link tree carries core_clk in shift, so each dlN_clk port forwards the scan clock, inverted, as it forwards
+# link_clk in operation. It is a clock there and not data, so it has no output delay below.
+foreach channel {0 1 2 3} {
+    create_generated_clock -name dl${channel}_clk -source [get_ports core_clk] -divide_by 1 -invert [get_ports dl${channel}_clk]
+}
+
 # Test controls
 # test_mode selects core_clk at every clock mux, bypasses the reset synchronizers and puts the chains on the data pads.
 set_case_analysis 1 [get_ports test_mode]
@@ -16,5 +23,6 @@ set scan_outside [at_mean_arrival core_clk]
 set scan_inputs [all_inputs -no_clocks]
 set_input_delay {*}$scan_outside -max 20.0 $scan_inputs
 set_input_delay {*}$scan_outside -min 2.0 $scan_inputs
-set_output_delay {*}$scan_outside -max 20.0 [all_outputs]
-set_output_delay {*}$scan_outside -min -2.0 [all_outputs]
+set scan_outputs [lmap port [all_outputs] { expr {[string match dl?_clk [get_name $port]] ? [continue] : $port} }]
+set_output_delay {*}$scan_outside -max 20.0 $scan_outputs
+set_output_delay {*}$scan_outside -min -2.0 $scan_outputs

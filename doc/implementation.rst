@@ -30,9 +30,21 @@ make redoes a stage only when the content of one of its inputs changes. The tool
    * - Global placement
      - ``flow/global_place.tcl``, ``flow/port_registers.tcl``
      - ``global_place.odb``
+   * - Scan stitching
+     - ``flow/scan_stitch.tcl``, ``flow/netlist.tcl``
+     - ``scan_stitch.odb``, ``scan_chains.txt``, ``scan_stitch.v``
    * - Repair and detailed placement
      - ``flow/detail_place.tcl``
      - ``detail_place.odb``, ``placed.def``, ``detail_place_timing.txt``
+   * - Clock trees and repair
+     - ``flow/cts.tcl``
+     - ``cts.odb``, ``cts_clocks.txt``, ``cts_timing.txt``
+   * - Chain hold in shift
+     - ``flow/scan_hold.tcl``
+     - ``scan_hold.odb``, ``scan_hold_timing.txt``
+   * - Timing by mode and corner
+     - ``flow/timing.tcl``
+     - ``scan_hold_<mode>_<corner>_timing.txt``, ``scan_hold_clocks.txt``
    * - Picture
      - ``flow/picture.tcl``
      - ``placed.png``
@@ -50,16 +62,22 @@ Settings are in ``flow/settings.tcl``, grouped by stage. The make targets are th
      - through the floorplan and pad ring
    * - ``make place``
      - through detailed placement, and writes ``placed.def``
+   * - ``make cts``
+     - through the clock trees, the repair after them and the chains' hold in shift, then the timing of func and
+       shift at slow and fast
    * - ``make picture``
      - the picture of the placed DEF
    * - ``make ci-flow``
-     - through global placement, then the checks of every mode's constraints and supplies and the floorplan check
+     - through scan stitching, then the checks of every mode's constraints and supplies and the floorplan and scan
+       check
+   * - ``make scan-shift-flow``
+     - the scan shift simulation through the stitched chains of the flow
    * - ``make check-floorplan``
-     - the floorplan check on the placed database
+     - the floorplan and scan check on the placed database (``CHECK_STAGE=scan_hold`` for the last one)
    * - ``make test-floorplan-check``
      - the floorplan check on planted faults, which must find each of them
    * - ``make equivalence``
-     - equivalence of the netlist after global placement with the RTL
+     - equivalence of the stitched netlist with the RTL
    * - ``make early``
      - the sign-off early run on ``placed.def``
 
@@ -225,53 +243,226 @@ Scan
 
 After the floorplan and before the grid (the kit's scan insertion crashes once the grid is built), every flop is
 swapped for its scan twin (sg13g2_dfrbpq_1 becomes sg13g2_sdfrbpq_1, and likewise for the other sizes and for the
-flops with both outputs).
-The scan enable of each twin is the net from the scan_en pad, and its scan input holds the flop's own output, so that
-the shift path is defined. The chains are stitched by location after the first global placement, in a stage between
-global and detailed placement that rewires only the scan inputs; until then the chains are open.
+flops with both outputs). Until the chains are stitched, each twin's scan input holds its own output, so that the
+shift path is defined.
+
+The chains are stitched after global placement, in ``flow/scan_stitch.tcl``. The core is cut into strips 30 um high,
+which are walked from south to north, alternately eastwards and westwards, and the flops are taken in the order in
+which the walk meets them. A strip of about that height balances the wire along the strips against the zigzag inside
+them: 15 um strips gave 396 mm of hops between flops, 30 um 350 mm and 60 um 404 mm. The walk is cut into four
+segments whose lengths differ by one flop at most, and each chain takes the segment and direction that keep its
+hops from the ulN_data[0] pad and to the scan output mux of channel N shortest (11 mm for all four chains together).
+
+Each synchronizer's first stage is kept next to the second stage that it feeds, and the two move as one. No chain
+can then end on a first stage, and a first stage still feeds nothing but its second stage. A segment boundary that
+would split such a pair takes the next single flop in its place.
+
+Chain N enters on the net behind the ulN_data[0] pad and leaves through the scan input of channel N's scan output
+mux, which the RTL ties low. It reaches that input through a delay cell (sg13g2_dlygate4sd3_1), because the shift
+outputs must hold 2.0 ns after the scan clock and a pad into 10 pF takes only about 1.3 ns at the fast corner; the
+mux's scan input serves the shift alone. A scan hop that starts on a net with a pad on it, directly or through the
+scan output mux, leaves through a buffer beside its driver. Without these 33 buffers the hops loaded the downlink
+output registers with up to 0.18 pF, and dl1_clk and dl2_clk missed by 0.1 ns at placement.
+
+The scan enable buffers that global placement had hung on the scan_en net (2,898 cells in up to 38 levels, over a
+third of them inverters) are replaced by a tree built in the walk's order. Each buffer drives eight consecutive
+loads, the library's fanout limit, and stands on the load nearest their middle: 2,277 buffers in four levels
+(sg13g2_buf_1 at the flops, then buf_2, buf_4 and buf_8) for 15,931 flops. The electrical repair before detailed
+placement sizes it further. The stage writes the chain file for the scan shift check (``scan_chains.txt``) and its
+netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Scan input
+     - Scan output
+     - Flops
+   * - chain0
+     - ul0_data[0]
+     - dl0_data[0]
+     - 3,983
+   * - chain1
+     - ul1_data[0]
+     - dl1_data[0]
+     - 3,983
+   * - chain2
+     - ul2_data[0]
+     - dl2_data[0]
+     - 3,982
+   * - chain3
+     - ul3_data[0]
+     - dl3_data[0]
+     - 3,983
+
+The floorplan check traces every chain through buffers from its pad to its mux, and fails on a chain that breaks,
+branches, passes a flop twice, inverts or ends on a first synchronizer stage, on chains that miss a scan flop or
+differ by more than one flop, and on a scan enable that does not reach every scan flop from the scan_en pad without
+inversion. A database with one scan input cut and one enable taken off failed four of these items.
 
 Placement
 ---------
 
 Global placement is timing driven, with the ports timed against the clock latency still to come (virtual clock tree),
-at a target density of 0.62. Detailed placement follows an electrical repair (slew, capacitance and fanout, which
-also buffers the scan enable to every scan flop). Timing at this stage uses the slow corner, ideal clocks and wire
-estimates from placement.
+at a target density of 0.62. Detailed placement follows an electrical repair (slew, capacitance and fanout). Timing
+at this stage uses the slow corner, ideal clocks and wire estimates from placement.
+
+From global placement on, the cells and nets between the downlink output registers and their pads are held as they
+are (dont touch): the scan output muxes, the forwarded clock inverters, the nets into their A0 inputs and the nets
+into the downlink pads. Repair otherwise downsized a scan output mux and hung inverter pairs in front of its pad,
+which cost that downlink 0.5 ns. The other outputs keep their repair, because ring_out needs hold delay at the fast
+corner.
+
+Forwarded clocks before the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each dlN_clk is link_clk inverted by the channel's u_clock_inverter and sent out through its own IOPadOut30mA. With
+ideal clocks a clock generated on the dlN_clk port would reach it with no delay at all, while its data takes the
+4.3 ns of an output pad into 10 pF, and every downlink output showed a miss of about 3.7 ns. Until the tree is built
+(``::clock_tree_built`` unset), the constraints therefore start each forwarded clock at its inverter's input as a leaf
+of the ideal link tree. There it has no latency and no slew, just as the output registers have at their clock pins,
+and from there it is propagated through the placed inverter and pad. The clock seen at the port is then the real
+one, shifted by the ideal tree that it shares with its data, so the downlink budgets (3.5 ns setup, 1.0 ns hold
+into 10 pF) are judged as they stand. Once the tree is built, the same constraints generate dlN_clk on the port from
+link_clk, and the whole source path is propagated, as sign-off times it.
+
+At the slow corner the forwarded clock reaches its port about 4.0 ns after its leaf (early) and 4.4 ns (late),
+against 0.3 ns of clock to output and 4.3 to 4.6 ns of pad on the data. The tightest output is dlN_data[0], which
+also passes the scan output mux.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - WNS (ns)
-     - TNS (ns)
-     - Failing endpoints
+   * - Group
+     - Setup WNS (ns)
+     - Hold WNS (ns)
    * - core_clk
-     - 0.368
-     - 0
-     - 0
+     - 0.593
+     - -0.632 (690 endpoints)
    * - link_clk
-     - 2.235
-     - 0
-     - 0
+     - 2.359
+     - 0.480
    * - ring_clk
-     - 6.636
-     - 0
-     - 0
-   * - recovery (resets)
-     - 0.616
-     - 0
-     - 0
+     - 6.293
+     - 0.485
    * - dl0_clk to dl3_clk
-     - -3.7 to -3.9
-     - -22 each
-     - 6 each
+     - 0.060 to 0.155
+     - 3.617 to 3.710
+   * - recovery and removal
+     - 1.177
+     - 1.015
 
-The worst core_clk paths run from the bank macros' read data into their capture registers (u_sram.u_access.read_data),
-which the earlier clock of the macros will relieve. Timing repair waits for
-the clock tree; an earlier placement of the same RTL, before the last RTL changes, missed core_clk by 0.26 ns at the
-reset echo into the channel FIFOs, so the margin is thin. The dlN_clk rows are not meaningful yet: with ideal clocks the forwarded clock carries no pad delay while
-its data does, so each channel shows the 4 to 5 ns of its output pad as a miss until the tree is built and the clocks
-are propagated.
+No setup endpoint fails. The core_clk hold misses are the macro inputs (A_DIN, A_ADDR and the BIST pins), whose
+hold of about 1 ns only the early macro clock of the tree stage covers; nothing is repaired for them here.
+
+Clock trees
+-----------
+
+``flow/cts.tcl`` reads the slow and the fast corner in one session, and the constraints as for a built tree from the
+start, so that no forwarded clock of the placement stages stays on an inverter's input. The trees are built at a
+leaf fanout of 8, the library's limit, with a skew bound of 0.5 ns, which leaves part of the 0.7 ns target for
+routing.
+
+The tree builder follows core_clk from its pad at the northeast corner through both test-mode clock muxes, and
+balances the link and ring registers with the core registers. That padded the link tree to 2.25 to 2.43 ns in
+trial runs. The link and ring trees are therefore built again on their own from their muxes' outputs (409 and 131
+buffers), which gives 1.85 to 2.14 ns at the link registers. The forwarded clocks' inverters hang on link leaves,
+at the arrival of the output registers beside them.
+
+In shift, core_clk reaches the link and ring registers through each mux's test input and the tree below it. Those
+registers drive the output pads, whose shift budget asks for 2.0 ns of hold after the mean clock arrival while a pad
+into 10 pF takes only about 1.3 ns at the fast corner. Each mux's test input is therefore hung on the tap of the
+core tree that clocks its registers 1.3 ns (at slow) after the mean core register arrival. A tap is a net of the
+core tree with room for one more load.
+
+The macros' input hold (A_DIN 1.04 ns, A_ADDR 0.91 ns at slow) exceeds a flop's clock to output, so the 24 macro
+clock pins (A_CLK and A_BIST_CLK of the twelve macros) are taken off the core net before the register tree is built.
+They get a tree of their own (18 buffers, 0.5 ns from its root) from a root buffer hung on an earlier tap. The first
+tap is the one whose arrival, plus an estimate of 1.0 ns for the macro tree, comes nearest 1.0 ns before the mean
+register arrival, and the root then moves by the lead that the built tree shows, up to three times. The taps are
+discrete, and in the runs so far the lead ended between 0.92 and 1.05 ns.
+
+After the trees the constraints are read again with ``::clock_tree_built`` set, so that the port budgets count from
+the trees' mean arrivals. Setup is repaired at slow and hold at fast, with a hold margin of 0.1 ns for the SRAM
+inputs (182 hold buffers), and detailed placement follows.
+
+The chain hops between domains are out of the hold check in the mission modes. In shift they are timed, and with
+the link and ring registers clocked after the core registers, a hop from a core register into a link or ring
+register misses hold. ``flow/scan_hold.tcl`` repairs them with the shift constraints (3,132 delay cells at 1,049 scan
+inputs). It keeps the output ports out of that repair, because a delay in front of an output pad would cost the
+downlinks their functional setup. Timing is then reported by ``flow/timing.tcl`` for each mode and corner in a
+session of its own, because with both corners loaded a generated clock's latency mixes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (slow corner)
+     - Registers
+     - Insertion (ns)
+     - Skew (ns)
+     - Mean (ns)
+     - Target
+   * - core_clk
+     - 13,382
+     - 3.238
+     - 0.476
+     - 3.003
+     - insertion 3.5, skew 0.7
+   * - link_clk
+     - 1,730
+     - 2.143
+     - 0.296
+     - 1.995
+     - insertion 2.2
+   * - ring_clk
+     - 819
+     - 2.044
+     - 0.262
+     - 1.913
+     -
+
+Insertion is the latest late arrival at a register from the clock's pad, and skew the latest late less the earliest
+early arrival, so both include the 5% derates. The link port registers of all eight port groups stand within
+0.022 ns of the link mean. The twelve macros are clocked at 2.05 to 2.09 ns, 0.92 to 0.95 ns ahead of the mean core
+register arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - func setup at slow (ns)
+     - func hold at fast (ns)
+     - shift setup at slow (ns)
+     - shift hold at fast (ns)
+   * - core_clk
+     - 0.663
+     - 0.100
+     - 8.547
+     - 0.100
+   * - link_clk
+     - 1.303
+     - 0.159
+     -
+     -
+   * - ring_clk
+     - 4.254
+     - 0.163
+     -
+     -
+   * - dl0_clk to dl3_clk
+     - 0.558 to 0.742
+     - 3.149 to 3.250
+     -
+     -
+   * - recovery and removal
+     - 0.861
+     - 0.369
+     - 7.735
+     - 1.652
+
+No endpoint fails in either mode at either corner, so every TNS is 0. The shift rows hold every register, since all
+run on core_clk there. The downlinks gain about 0.5 ns of setup over placement because the link tree's falling edge,
+which becomes the forwarded clock's rising edge, reaches the inverters about 0.6 ns later than its rising edge.
 
 Constraints
 -----------
@@ -294,7 +485,8 @@ load, derates, uncertainty). They name ports and leaf pins only, because sign-of
      - output delay 2.0 (max) and -1.0 ns (min) against link_clk, so at most 8.0 ns from clock to pad
    * - dlN_data, dlN_valid, dlN_sof
      - func, bist
-     - output delay 3.5 (max) and -1.0 ns (min) against dlN_clk, the generated clock on the dlN_clk port
+     - output delay 3.5 (max) and -1.0 ns (min) against dlN_clk, the generated clock on the dlN_clk port (before
+       the tree, from the inverter's input; see Placement)
    * - ring_in
      - func, bist
      - input delay 2.0 to 12.0 ns after ring_clk
@@ -307,6 +499,9 @@ load, derates, uncertainty). They name ports and leaf pins only, because sign-of
    * - every port
      - shift
      - inputs 2.0 to 20.0 ns after core_clk, outputs 20.0 ns (max) and -2.0 ns (min)
+   * - dlN_clk
+     - shift
+     - generated from core_clk, inverted, since the link tree carries the scan clock; no output delay
 
 Port budgets count from the mean clock arrival at the registers (``at_mean_arrival``), which is the clock itself until
 the tree is built. Every pad is driven by sg13g2_buf_4 and loaded with 10 pF. Derates are 5% early and late on cells
@@ -318,8 +513,8 @@ mux selects core_clk, so the one clock is core_clk at 40 ns.
 Crossings
 ~~~~~~~~~
 
-The three input clocks are asynchronous. Every path between them ends in the first stage of a sync_cell, leaves the
-storage of a cdc_fifo through the read multiplexer, or is a held field of a ring handshake. Each gets
+The three input clocks are asynchronous. Every functional path between them ends in the first stage of a sync_cell,
+leaves the storage of a cdc_fifo through the read multiplexer, or is a held field of a ring handshake. Each gets
 ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``, and no clock groups or blanket false paths are
 used.
 
@@ -341,12 +536,21 @@ used.
    * - ring_node reply (``*.reply_*``)
      - core to ring
      - the reply registers, to ring_clk
+   * - scan hop between domains (``*/SCD``)
+     - every pair, both ways
+     - the scan inputs of each clock's registers, from the two other clocks
 
 The bound is 8.333 ns, the shorter period of each pair. A Gray pointer then changes at most one bit per source cycle
 at the first stage. A FIFO word or a held field is written at least one cycle before the pointer or toggle that
 announces it, and it is read two destination cycles after that pointer or toggle arrives, so it has settled. No
-crossing joins link_clk and ring_clk. The same registers are selected by their clock (``all_registers -clock``), so
-that a synchronizer fed from its own domain, such as the ring's delayed reset, keeps its ordinary timing.
+functional crossing joins link_clk and ring_clk. The same registers are selected by their clock (``all_registers
+-clock``), so that a synchronizer fed from its own domain, such as the ring's delayed reset, keeps its ordinary timing.
+
+The scan chains join the domains wherever two neighbours in a chain belong to different clocks. scan_en is held low
+in the mission modes, so no flop captures its scan input there, but the library checks the scan input whatever the
+enable. Those hops are bounded by 8.333 ns like the crossings above, rather than cut, because sign-off requires a
+bound on every path between asynchronous clocks. Hops within one clock keep their ordinary timing, and the hold repair
+after the tree covers them, which serves the shift mode too.
 
 The asynchronous inputs get an input delay of 0 on the clock of the domain that they enter and a bound from the pad:
 8.333 ns for core_rst_n, 10 ns for link_rst_n and the four dlN_hold inputs, 40 ns for ring_rst_n. Each must reach
@@ -369,39 +573,65 @@ All figures here come from the present RTL at 16 beams, with every stage run by 
    * - Stage
      - Time (8 threads)
    * - Synthesis
-     - 15 s
+     - 17 s
    * - Floorplan and pad ring
      - 3 s
    * - Macros
-     - 2 s
+     - 4 s
    * - Scan flops
      - under 1 s
    * - Power grid and pad straps
-     - 3 s
+     - 5 s
    * - Global placement
-     - 26 s
+     - 22 to 29 s
+   * - Scan stitching
+     - 1 s
    * - Repair and detailed placement
+     - 11 to 14 s
+   * - Clock trees and repair
+     - about 2 minutes
+   * - Chain hold in shift
      - 7 s
-   * - Checks of ``make ci-flow`` (three modes, floorplan)
+   * - Timing of two modes at two corners
+     - about 30 s
+   * - Checks of ``make ci-flow`` (three modes, floorplan and scan)
      - 12 s
+   * - ``make scan-shift-flow``
+     - 7 s
    * - ``make equivalence``
-     - about 1.5 minutes
+     - about 30 s
    * - ``make early`` (sign-off early run)
-     - about 5 minutes
+     - about 7 minutes
 
-Synthesis gives 74,075 cells, 16,472 of them registers (84 pads and 12 macros included). After the scan swap, repair
-and tie cells, 86,154 standard cells are placed, with 1.65 mm2 of area, and the placed utilization is 53.4%. That is
-well over the plan's 32,000 placed instances and over the ceiling of 64,000 in the targets.
+Synthesis gives 70,694 cells, 15,931 of them registers (84 pads and 12 macros included). After the scan swap, the
+scan enable tree, repair and tie cells, 82,196 standard cells are placed (1.58 mm2), and after the clock trees and
+the hold repairs of both modes 88,454 (1.68 mm2, 55.1% utilization). That is well over the plan's 32,000 placed
+instances and over the ceiling of 64,000 in the targets.
 
-``make ci-flow`` passes: every mode's constraints match, check_setup is clean apart from the forwarded clocks' own
-ports, both core nets form one grid with every supply pin connected, and the floorplan check passes. The floorplan
-check fails as it should on ``tests/cases/floorplan_faults.tcl``, which turns a bank away from its channel, moves a
-cell into a halo and a port register away from its pad, exchanges two pads and takes one routing layer away (``make
-test-floorplan-check``). The sign-off early run on the placed DEF gives SIGNOFF PARTIAL with lock, sdc, constrained
-and exceptions passing in func, bist and shift.
+``make ci-flow`` passes on the stitched database: every mode's constraints match, check_setup is clean apart from the
+forwarded clocks' own ports, both core nets form one grid with every supply pin connected, and the floorplan and scan
+check passes. The same check passes on the database after the chain hold repair. It fails as it should on
+``tests/cases/floorplan_faults.tcl``, which turns a bank away from its channel, moves a cell into a halo and a port
+register away from its pad, exchanges two pads and takes one routing layer away (``make test-floorplan-check``).
+Those planted faults do not yet include a broken chain or enable; a trial with one scan input cut and one enable
+taken off failed four scan items, as described under Scan.
 
-``make equivalence`` proves the netlist after global placement (scan flops swapped, repair buffers in, chains open) equal
-to the RTL in about a minute and a half, from a reset of all three domains.
+The scan shift check passes on the stitched netlist (``make scan-shift-flow``) and on the netlist after the chain
+hold repair, with chains of 3,983, 3,983, 3,982 and 3,983 flops and every bit equal. ``make equivalence`` proves the
+stitched netlist equal to the RTL, with the scan enables and the scan output muxes' scan inputs held low in its copy
+as the RTL has them. The sign-off early run on the placed DEF gives SIGNOFF PARTIAL with lock, sdc, constrained and
+exceptions passing in func, bist and shift.
 
-Not run yet: the clock tree, routing, extraction and every sign-off check after placement. The scan chains are not
-stitched, so the shift mode is checked only for its constraints.
+Not run yet: routing, extraction and every sign-off check after placement. The clock figures and slacks above rest
+on placement wire estimates.
+
+Open points:
+
+- The chain hold repair in shift takes 3,132 delay cells, most of them for the hops from core registers into the
+  link and ring registers, which shift clocks 1.3 ns later so that the outputs keep their hold. An order of the
+  chains that crosses the domains less often would need fewer.
+- Synthesis still relaxes the dlN_clk clocks by 3.6 ns (FLOW-040), because it does not time the forwarded clocks
+  from the inverter's input; those clocks time only the downlink outputs.
+- The scan chain hops add 350 mm of wire. A strip walk is near its best at 30 um strips; a smaller figure needs an
+  ordering that follows the clusters of registers.
+- The macros lead their registers by 0.92 to 0.95 ns rather than 1.0, because the taps of the core tree are discrete.

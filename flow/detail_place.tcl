@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 source flow/load.tcl
-open_stage global_place
+open_stage scan_stitch
 
 set_dont_use $dont_use
 estimate_parasitics -placement

@@ -22,3 +22,15 @@ proc open_stage {name {timing 1}} {
 proc save_stage {name} {
     write_db $::build/$name.odb
 }
+
+# Slow and fast corners in one session, for repair after the tree
+proc open_stage_corners {name} {
+    define_corners slow fast
+    foreach lib $::slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::fast_libs {
+        read_liberty -corner fast $lib
+    }
+    read_db $::build/$name.odb
+}

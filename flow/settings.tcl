@@ -18,6 +18,11 @@ set slow_libs [list \
     $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
     $sram_views/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
     $sram_views/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib]
+set fast_libs [list \
+    $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+    $sram_views/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+    $sram_views/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
 set flow_sdc $::env(FLOW_SDC)
 
 # Floorplan
@@ -104,3 +109,28 @@ set place_density 0.62
 set port_region_depth 37.8
 # Pads are only instantiated; clock gates come from the RTL, and flops only as scan twins
 set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrbpq_*}
+
+# Scan stitching
+# Height of the strips that the chains walk through, about the spacing at which strip length and zigzag balance
+set scan_strip_height 30.0
+# Scan enable tree: loads per buffer (the library's fanout limit) and the buffer of each level, leaves first
+set scan_enable_fanout 8
+set scan_enable_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# Buffer that takes a chain's hop off a net with a pad on it, and the delay in front of each scan output mux
+set scan_branch_buffer sg13g2_buf_1
+set scan_out_delay sg13g2_dlygate4sd3_1
+
+# Clock tree
+# Leaves drive at most the library's fanout limit; the skew bound leaves room below the 0.7 ns target for routing.
+set cts_cluster_size 8
+set cts_max_skew 0.5
+# The macros' clock pins are clocked this far ahead of the mean register arrival, from a tap of the tree
+set macro_clock_lead 1.0
+set macro_clock_root sg13g2_buf_8
+# First estimate of the macro tree's own delay at slow, root buffer included
+set macro_tree_delay 1.0
+# Hold repair aims past zero, which the SRAM inputs need
+set hold_margin 0.1
+# Lag of the link and ring registers behind the core registers in shift, at slow. The shift outputs must hold 2.0 ns
+# after the mean clock arrival, and an output pad takes only about 1.3 ns at the fast corner.
+set shift_output_lag 1.3

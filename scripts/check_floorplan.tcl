@@ -289,6 +289,101 @@ foreach inst $cells {
 judge [expr {$plain == 0 && $scan_flops > 0}] "every flop is a scan flop: $scan_flops scan, $plain plain"
 judge [expr {$unenabled == 0}] "every scan flop has its enable connected: $unenabled open"
 
+# The pins that a net reaches through buffers and delay cells, with the number of inverters on the way
+proc reached {net} {
+    set found {}
+    set nets [list [list $net 0]]
+    while {[llength $nets]} {
+        lassign [lindex $nets 0] net inverted
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv|dlygate)} $master -> kind]} {
+                set out [lindex [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
+                if {[$out getNet] ne "NULL"} {
+                    lappend nets [list [$out getNet] [expr {$inverted + ($kind eq "inv")}]]
+                }
+            } else {
+                lappend found [list $iterm $inverted]
+            }
+        }
+    }
+    return $found
+}
+
+proc pad_core_net {wrapper pin} {
+    foreach inst [$::block getInsts] {
+        if {[string match "$wrapper\[./\]*" [$inst getName]] && [string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+            return [[$inst findITerm $pin] getNet]
+        }
+    }
+    return NULL
+}
+
+# Chain N runs from the ulN_data[0] pad from scan input to scan input, through buffers and delay cells alone, into
+# the scan output mux of channel N, and the four chains hold every scan flop once, balanced within one flop.
+set chained {}
+set lengths {}
+foreach chain {0 1 2 3} {
+    set net [pad_core_net u_pad_ul${chain}_data_0 p2c]
+    set length 0
+    set fault ""
+    set last ""
+    while {$fault eq "" && $net ne "NULL"} {
+        set next {}
+        foreach hit [reached $net] {
+            lassign $hit iterm inverted
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD" || ($pin eq "A1" && [string match *.u_scan_out_mux.* [$inst getName]])} {
+                lappend next [list $inst $pin $inverted]
+            }
+        }
+        if {[llength $next] != 1} {
+            set fault "[llength $next] scan inputs after [expr {$last eq "" ? "the pad" : [$last getName]}]"
+            break
+        }
+        lassign [lindex $next 0] inst pin inverted
+        if {$inverted % 2} {
+            set fault "an odd number of inverters ahead of [$inst getName]"
+        } elseif {$pin eq "A1"} {
+            if {[string first "gen_channel\[$chain\].u_channel.u_scan_out_mux." [string map {\\ {}} [$inst getName]]] < 0} {
+                set fault "ends in [$inst getName]"
+            }
+            break
+        } elseif {[dict exists $chained $inst]} {
+            set fault "reaches [$inst getName] a second time"
+        } else {
+            dict set chained $inst $chain
+            set last $inst
+            incr length
+            set net [[$inst findITerm Q] getNet]
+        }
+    }
+    if {$fault eq "" && [string match *.stage1* [$last getName]]} {
+        set fault "ends on the synchronizer stage [$last getName]"
+    }
+    judge [expr {$fault eq "" && $length > 0}] "scan chain $chain from ul${chain}_data\[0\] to dl${chain}_data\[0\]: $length flops[expr {$fault eq "" ? "" : ", $fault"}]"
+    lappend lengths $length
+}
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+judge [expr {$spread <= 1 && [dict size $chained] == $scan_flops}] \
+    "scan chains of [join $lengths {, }] flops hold [dict size $chained] of $scan_flops scan flops, balanced within $spread"
+
+# Every scan enable comes from the scan_en pad through buffers, without inversion
+set enabled 0
+foreach hit [reached [pad_core_net u_pad_scan_en p2c]] {
+    lassign $hit iterm inverted
+    if {[[$iterm getMTerm] getName] eq "SCE" && [[[$iterm getInst] getMaster] getName] in $twins && $inverted % 2 == 0} {
+        incr enabled
+    }
+}
+judge [expr {$enabled == $scan_flops}] "scan enable tree from the scan_en pad reaches $enabled of $scan_flops scan flops"
+
 puts "floorplan check: $failures failed"
 if {$failures} {
     exit 1

@@ -49,6 +49,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
+ports = ["dl*_data[0]"]
 stage = "layout"
-reason = "the scan flops and chains are added in layout and act only with scan_en or test_mode high, both low in operation"
+reason = "the scan flops, chains and enable tree are added in layout; every flop takes its data input while scan_en is low, and a chain's end reaches dlN_data[0] through the scan output mux, whose scan input the RTL ties low"

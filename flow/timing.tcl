@@ -1,0 +1,26 @@
+# Timing of a stage's database in one mode, at one corner or at both
+
+source flow/settings.tcl
+source flow/load.tcl
+set stage $::env(TIMING_STAGE)
+set sdc $::env(TIMING_SDC)
+set corner $::env(TIMING_CORNER)
+if {$corner eq "both"} {
+    open_stage_corners $stage
+} else {
+    foreach lib [set ::${corner}_libs] {
+        read_liberty $lib
+    }
+    read_db $build/$stage.odb
+}
+set ::clock_tree_built 1
+read_sdc $sdc
+read_wire_values
+estimate_parasitics -placement
+
+source flow/report.tcl
+set name ${stage}_[file rootname [file tail $sdc]]_$corner
+report_placed_timing $build/${name}_timing.txt
+if {$corner eq "slow" && [file rootname [file tail $sdc]] eq "func"} {
+    report_clock_figures $build/${stage}_clocks.txt
+}
