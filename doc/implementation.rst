@@ -630,7 +630,7 @@ Open points:
 - The chain hold repair in shift takes 3,132 delay cells, most of them for the hops from core registers into the
   link and ring registers, which shift clocks 1.3 ns later so that the outputs keep their hold. An order of the
   chains that crosses the domains less often would need fewer.
-- Synthesis still relaxes the dlN_clk clocks by 3.6 ns (FLOW-040), because it does not time the forwarded clocks
+- Synthesis still relaxes the dlN_clk clocks by 3.6 ns, because it does not time the forwarded clocks
   from the inverter's input; those clocks time only the downlink outputs.
 - The scan chain hops add 350 mm of wire. A strip walk is near its best at 30 um strips; a smaller figure needs an
   ordering that follows the clusters of registers.
