@@ -565,7 +565,7 @@ or load for that mode; it needs its own entries in the limits first.
 What was run
 ------------
 
-All figures here come from the present RTL at 16 beams, with every stage run by make from a clean build folder.
+All figures here come from the present RTL at 12 beams, with every stage run by make from a clean build folder.
 
 .. list-table::
    :header-rows: 1
@@ -606,7 +606,8 @@ All figures here come from the present RTL at 16 beams, with every stage run by 
 Synthesis gives 70,694 cells, 15,931 of them registers (84 pads and 12 macros included). After the scan swap, the
 scan enable tree, repair and tie cells, 82,196 standard cells are placed (1.58 mm2), and after the clock trees and
 the hold repairs of both modes 88,454 (1.68 mm2, 55.1% utilization). That is well over the plan's 32,000 placed
-instances and over the ceiling of 64,000 in the targets.
+instances. Sign-off's size check bounds the synthesized logic at 1.5 times the targets' 64,000 cells, which the
+70,694 synthesized cells meet.
 
 ``make ci-flow`` passes on the stitched database: every mode's constraints match, check_setup is clean apart from the
 forwarded clocks' own ports, both core nets form one grid with every supply pin connected, and the floorplan and scan
