@@ -156,6 +156,7 @@ early: $(BUILD)/placed.def
 # Model checks of the queue manager, outside CI
 .PHONY: model
 model:
+	@command -v rumur > /dev/null || { apt-get update -q && apt-get install -y -q rumur; }
 	$(MAKE) -C model
 
 clean-flow:

@@ -31,7 +31,18 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - no route
      - 83,091 instances, core 5.82 mm2, 53.6%
 
+   * - Scan chains and clock trees, NUM_BEAMS 12
+     - clock trees, hold repair
+     - +0.663
+     - 0
+     - +0.100 ns at fast
+     - no route
+     - no route
+     - 88,454 instances, 55.1%
+
 Records
 -------
 
 - First placement at full size (2026-12-23-first-placement.rst)
+- Scan chains and clock trees (2026-12-23-clock-trees.rst)
+- Mutants of the first passing bench (2026-12-23-mutants.rst)
