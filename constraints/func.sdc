@@ -71,9 +71,21 @@ set_max_delay 40.0 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n link_rst_n ring_rst_n dl*_hold}]
 
 # Registers, or their data pins, on one clock whose names match a pattern
+# all_registers also counts the link and ring registers for core_clk, which reaches them through the clock muxes in
+# test mode only, so they are taken out of core_clk's set. Otherwise an exception from or to core_clk's registers
+# would also cover paths inside the link or ring domain.
 proc clocked {clock kind pattern} {
+    set behind_muxes {}
+    if {$clock eq "core_clk"} {
+        foreach other {link_clk ring_clk} {
+            foreach object [all_registers -clock $other $kind] {
+                dict set behind_muxes [get_full_name $object] 1
+            }
+        }
+    }
     lmap object [all_registers -clock $clock $kind] {
-        expr {[string match $pattern [get_full_name $object]] ? $object : [continue]}
+        set name [get_full_name $object]
+        expr {[string match $pattern $name] && ![dict exists $behind_muxes $name] ? $object : [continue]}
     }
 }
 
@@ -105,18 +117,12 @@ set_false_path -hold -from [clocked core_clk -cells {*.reply_*}] -to [get_clocks
 # scan_en is held low in the mission modes, so no flop ever captures its scan input (SCD). The chains still join
 # the clock domains wherever neighbouring flops belong to different clocks, and the library checks those pins
 # whatever the enable, so such a hop is bounded like the crossings above and kept out of the hold check. The bound
-# is the core period, the shortest of all. Hops within one clock keep their ordinary timing. all_registers also
-# counts the link and ring registers for core_clk, which reaches them through the clock muxes in test mode only, so
-# they are taken out of core_clk's set. The scan flops exist only from the layout's scan stage on, so synthesis and
-# the first layout stages find none.
-set scan_inputs [dict create link_clk [clocked link_clk -data_pins {*/SCD}] ring_clk [clocked ring_clk -data_pins {*/SCD}]]
-set behind_muxes {}
-foreach pin [concat [dict get $scan_inputs link_clk] [dict get $scan_inputs ring_clk]] {
-    dict set behind_muxes [get_full_name $pin] 1
+# is the core period, the shortest of all. Hops within one clock keep their ordinary timing. The scan flops exist
+# only from the layout's scan stage on, so synthesis and the first layout stages find none.
+set scan_inputs {}
+foreach clock {core_clk link_clk ring_clk} {
+    dict set scan_inputs $clock [clocked $clock -data_pins {*/SCD}]
 }
-dict set scan_inputs core_clk [lmap pin [clocked core_clk -data_pins {*/SCD}] {
-    expr {[dict exists $behind_muxes [get_full_name $pin]] ? [continue] : $pin}
-}]
 foreach {to from} {core_clk {link_clk ring_clk} link_clk {core_clk ring_clk} ring_clk {core_clk link_clk}} {
     if {[llength [dict get $scan_inputs $to]]} {
         set_max_delay 8.333 -ignore_clock_latency -from [get_clocks $from] -to [dict get $scan_inputs $to]

@@ -545,6 +545,11 @@ at the first stage. A FIFO word or a held field is written at least one cycle be
 announces it, and it is read two destination cycles after that pointer or toggle arrives, so it has settled. No
 functional crossing joins link_clk and ring_clk. The same registers are selected by their clock (``all_registers
 -clock``), so that a synchronizer fed from its own domain, such as the ring's delayed reset, keeps its ordinary timing.
+The selection also counts the link and ring registers for core_clk, which reaches them through the clock muxes in
+test mode only, so they are left out of core_clk's set. Without that, the bound and cut from ring_clk to core_clk's
+first stages would also cover the ring's delayed reset (``u_ring_running``, ring_clk to ring_clk), and those from
+core_clk's FIFO storage to link_clk would cover the scan hops between the uplink FIFOs' storage registers (link_clk
+to link_clk). No exception covers a path inside one clock.
 
 The scan chains join the domains wherever two neighbours in a chain belong to different clocks. scan_en is held low
 in the mission modes, so no flop captures its scan input there, but the library checks the scan input whatever the
