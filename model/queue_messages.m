@@ -82,7 +82,7 @@ var
   inject_used: boolean;
   halted: boolean;
 
--- Helpers
+-- Functions
 
 function pool_count(): length_t;
 var n: length_t;

@@ -136,7 +136,7 @@ var
   writing: array [cell_t] of boolean;
   references: array [cell_t] of count_t;
 
--- Helpers
+-- Functions
 
 function memory_of(d: descriptor_t): memory_t;
 begin

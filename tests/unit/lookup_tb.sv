@@ -358,7 +358,7 @@ module lookup_tb #(
     $finish;
   end
 
-  // Helpers. Inputs change 1 ns after the rising edge and outputs are
+  // Tasks. Inputs change 1 ns after the rising edge and outputs are
   // sampled at the falling edge, so no input races a register.
   task automatic next_cycle();
     @(posedge clk);
