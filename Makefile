@@ -100,6 +100,14 @@ $(eval $(call inputs,scan_hold,$(BUILD)/cts.odb flow/scan_hold.tcl flow/report.t
 $(BUILD)/scan_hold.odb: $(BUILD)/scan_hold.inputs
 	$(call stage,scan_hold)
 
+# Global routing after the chains' hold repair, with timing on the routes; no detailed routing yet
+$(eval $(call inputs,global_route,$(BUILD)/scan_hold.odb flow/global_route.tcl flow/report.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS),$(PNR_VERSION)))
+$(BUILD)/global_route.odb: $(BUILD)/global_route.inputs
+	$(call stage,global_route)
+
+.PHONY: global-route
+global-route: $(BUILD)/global_route.odb
+
 # Timing after the trees, each mode and corner in a session of its own: a generated clock's latency mixes the
 # corners of one session.
 TIMING_RUNS := func_slow func_fast shift_slow shift_fast

@@ -39,10 +39,19 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - no route
      - no route
      - 88,454 instances, 55.1%
+   * - Global routing, NUM_BEAMS 12
+     - global route
+     - -1.077
+     - -5.861
+     - +0.038 ns at fast
+     - 1,865 tracks on 1,359 edges
+     - no detailed route
+     - 88,454 instances, 55.1%
 
 Records
 -------
 
 - First placement at full size (2026-12-23-first-placement.rst)
 - Scan chains and clock trees (2026-12-23-clock-trees.rst)
+- Global routing (2026-12-23-global-route.rst)
 - Mutants of the first passing bench (2026-12-23-mutants.rst)
