@@ -26,7 +26,24 @@ global_route -congestion_report_file $build/global_route_congestion.rpt -guide_f
 # Timing on the routes
 estimate_parasitics -global_routing
 source flow/report.tcl
+report_placed_timing $build/global_route_before_repair_timing.txt
+report_check_types -max_slew -max_capacitance -violators > $build/global_route_before_repair_limits.txt
+
+# Repair on the routes
+# Slew, capacitance and setup are repaired on the global routes' parasitics, and the nets that legalization moves are
+# then routed again incrementally.
+set_dont_use $dont_use
+repair_design
+repair_timing -setup
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt -allow_congestion
+write_guides $build/global_route.guide
+
+# Timing after repair
+estimate_parasitics -global_routing
 report_placed_timing $build/global_route_timing.txt
+report_check_types -max_slew -max_capacitance -violators > $build/global_route_limits.txt
 report_clock_figures $build/global_route_clocks.txt
 
 save_stage global_route

@@ -47,6 +47,14 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 1,865 tracks on 1,359 edges
      - no detailed route
      - 88,454 instances, 55.1%
+   * - Global routing with repair, NUM_BEAMS 12
+     - global route
+     - +0.514
+     - 0
+     - not run at fast
+     - 2,485 tracks on 1,978 edges (2,098 routed anew)
+     - no detailed route
+     - about 1,000 buffers more, 55.5%
 
 Records
 -------
@@ -54,4 +62,5 @@ Records
 - First placement at full size (2026-12-23-first-placement.rst)
 - Scan chains and clock trees (2026-12-23-clock-trees.rst)
 - Global routing (2026-12-23-global-route.rst)
+- Global routing with repair (2026-12-23-global-route-2.rst)
 - Mutants of the first passing bench (2026-12-23-mutants.rst)
