@@ -53,26 +53,38 @@ clock_tree_synthesis -clk_nets [lmap entry $clock_muxes { [[[lindex $entry 0] fi
     -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 estimate_parasitics -placement
 
-# Taps: nets of the core tree with room for one more load, with their driver and its arrival at slow
+# Taps: nets of the core tree with room for one more load, with their driver and its arrival at slow. The walk
+# passes buffers and inverters; only nets of the pad's polarity are taps, since the macros and the muxes take the
+# rising edge.
 source flow/report.tcl
 set core_pad [lindex [lmap inst [$block getInsts] {
     expr {[string match u_pad_core_clk\[./\]* [$inst getName]] && [string match sg13g2_IOPad* [[$inst getMaster] getName]] ? $inst : [continue]}
 }] 0]
 set taps {}
-set nets [list [[$core_pad findITerm p2c] getNet]]
+set nets [list [list [[$core_pad findITerm p2c] getNet] 0]]
 while {[llength $nets]} {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net inverted
     set nets [lrange $nets 1 end]
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            set output [$inst findITerm X]
-            if {[llength [[$output getNet] getITerms]] <= $cts_cluster_size} {
-                set arrival [slow_arrival [get_pins [$inst getName]/X] core_clk]
-                lappend taps [list [$output getNet] $inst [expr {([lindex $arrival 1] + [lindex $arrival 2]) / 2}]]
-            }
-            lappend nets [$output getNet]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal]} {
+            continue
         }
+        if {[string match sg13g2_buf_* $master]} {
+            set output [$inst findITerm X]
+            set polarity $inverted
+        } elseif {[string match sg13g2_inv_* $master]} {
+            set output [$inst findITerm Y]
+            set polarity [expr {!$inverted}]
+        } else {
+            continue
+        }
+        if {!$polarity && [llength [[$output getNet] getITerms]] <= $cts_cluster_size} {
+            set arrival [slow_arrival [get_pins [$inst getName]/[[$output getMTerm] getName]] core_clk]
+            lappend taps [list [$output getNet] $inst [expr {([lindex $arrival 1] + [lindex $arrival 2]) / 2}]]
+        }
+        lappend nets [list [$output getNet] $polarity]
     }
 }
 

@@ -84,8 +84,8 @@ set macro_halo 20.0
 # Band of rows under the bank array for the ul2 and ul3 receivers
 set south_band 60.0
 # Channel between the facing rows of a bank pair, and the gaps between columns and between pairs
-set bank_channel 110.0
-set bank_column_gap 40.0
+set bank_channel 130.0
+set bank_column_gap 60.0
 set bank_pair_gap 40.0
 set control_gap 40.0
 # Soft blockage at each end of a bank channel
