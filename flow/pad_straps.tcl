@@ -84,7 +84,66 @@ proc widest_window {low high start end blocking along} {
     return $best
 }
 
-# A TopVia2 array filling a rectangle where a TopMetal1 and a TopMetal2 shape of one net overlap
+# TopVia2 cuts that the grid generator has already put on a net, as {x0 y0 x1 y1} in database units
+proc net_top_cuts {net} {
+    set cuts {}
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+                set via [$box getBlockVia]
+            }
+            lassign [$box getViaXY] x y
+            foreach shape [$via getBoxes] {
+                if {[[$shape getTechLayer] getName] eq "TopVia2"} {
+                    lappend cuts [list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] \
+                        [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]]
+                }
+            }
+        }
+    }
+    return $cuts
+}
+
+# The parts of a rectangle that keep a new cut's spacing from the cuts given: each cut that comes near splits the
+# rectangle across the strap, above and below it
+proc clear_of_cuts {rect cuts along} {
+    set keep [expr {round((1.06 + 0.55) * $::dbu)}]
+    set parts [list $rect]
+    foreach cut $cuts {
+        lassign $cut c0 c1 c2 c3
+        set next {}
+        foreach part $parts {
+            lassign $part x0 y0 x1 y1
+            if {$c2 + $keep <= $x0 || $c0 - $keep >= $x1 || $c3 + $keep <= $y0 || $c1 - $keep >= $y1} {
+                lappend next $part
+            } elseif {$along} {
+                lappend next [list $x0 $y0 $x1 [expr {$c1 - $keep}]] [list $x0 [expr {$c3 + $keep}] $x1 $y1]
+            } else {
+                lappend next [list $x0 $y0 [expr {$c0 - $keep}] $y1] [list [expr {$c2 + $keep}] $y0 $x1 $y1]
+            }
+        }
+        set parts $next
+    }
+    set size [expr {round(2.0 * $::dbu)}]
+    return [lmap part $parts {
+        lassign $part x0 y0 x1 y1
+        expr {$x1 - $x0 >= $size && $y1 - $y0 >= $size ? $part : [continue]}
+    }]
+}
+
+# TopVia2 arrays filling a rectangle where a TopMetal1 and a TopMetal2 shape of one net overlap, clear of the grid's
+# own cuts there; along is 1 for a horizontal strap
+proc top_vias {wire net rect along} {
+    foreach part [clear_of_cuts $rect [net_top_cuts $net] $along] {
+        top_via_array $wire {*}$part
+    }
+}
+
+# One TopVia2 array filling a rectangle
 proc top_via_array {wire x0 y0 x1 y1} {
     set cut [expr {round(0.9 * $::dbu)}]
     set pitch [expr {round(1.96 * $::dbu)}]
@@ -212,11 +271,13 @@ foreach inst [$block getInsts] {
     # Vias where the strap changes layer: on the ring segment, and for an east or west VSS pad also on the pin
     if {$strap_layer ne $ring_layer} {
         lassign $strap sx0 sy0 sx1 sy1
-        top_via_array $wire [expr {max($sx0, $ring_x0)}] [expr {max($sy0, $ring_y0)}] [expr {min($sx1, $ring_x1)}] [expr {min($sy1, $ring_y1)}]
+        top_vias $wire $net [list [expr {max($sx0, $ring_x0)}] [expr {max($sy0, $ring_y0)}] \
+            [expr {min($sx1, $ring_x1)}] [expr {min($sy1, $ring_y1)}]] [expr {!$vertical}]
     }
     if {$strap_layer ne $layer} {
         lassign $strap sx0 sy0 sx1 sy1
-        top_via_array $wire [expr {max($sx0, $pin_x0)}] [expr {max($sy0, $pin_y0)}] [expr {min($sx1, $pin_x1)}] [expr {min($sy1, $pin_y1)}]
+        top_vias $wire $net [list [expr {max($sx0, $pin_x0)}] [expr {max($sy0, $pin_y0)}] \
+            [expr {min($sx1, $pin_x1)}] [expr {min($sy1, $pin_y1)}]] [expr {!$vertical}]
     }
     incr straps
 }
