@@ -61,6 +61,7 @@ proc port_cells {net pad_iterm} {
 
 set regions 0
 set held 0
+set made_regions {}
 foreach pad [$block getInsts] {
     set master [[$pad getMaster] getName]
     if {$master eq "sg13g2_IOPadIn"} {
@@ -115,6 +116,22 @@ foreach pad [$block getInsts] {
             }
         }
     }
+
+    # Corner pads of two sides reach for the same corner of the core, and a cell in the overlap of two regions belongs
+    # to neither in the placement check, so a region gives way along its edge to those made before it.
+    lassign $inwards dx dy
+    foreach made $made_regions {
+        if {[overlaps $region $made]} {
+            lassign $region x0 y0 x1 y1
+            lassign $made mx0 my0 mx1 my1
+            if {$dx == 0} {
+                set region [expr {$mx0 <= $x0 ? [list $mx1 $y0 $x1 $y1] : [list $x0 $y0 $mx0 $y1]}]
+            } else {
+                set region [expr {$my0 <= $y0 ? [list $x0 $my1 $x1 $y1] : [list $x0 $y0 $x1 $my0]}]
+            }
+        }
+    }
+    lappend made_regions $region
 
     set name [regsub {\..*} [$pad getName] {}]
     set placement [odb::dbRegion_create $block $name]
