@@ -182,6 +182,44 @@ foreach order {
     }
 }
 
+# First flops
+# Each chain starts on the capture register of its scan input pad, so that the hop from the pad is a path of the
+# pad's own clock and port budget rather than a bound between clocks. The register trades places with the chain's
+# first single flop, which keeps the chains balanced.
+foreach chain {0 1 2 3} {
+    set first ""
+    foreach iterm [[lindex $chain_inputs $chain] getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "D" && [[$inst getMaster] getName] in $twins} {
+            set first $inst
+        }
+    }
+    if {$first eq ""} {
+        error "scan: no register on the scan input of chain $chain"
+    }
+    set from ""
+    foreach other {0 1 2 3} {
+        set place [lsearch -exact [lindex $chain_units $other] [list $first]]
+        if {$place >= 0} {
+            set from $other
+            set at $place
+        }
+    }
+    if {$from eq ""} {
+        error "scan: [$first getName] is in no chain"
+    }
+    set members [lindex $chain_units $chain]
+    if {$from == $chain} {
+        set members [linsert [lreplace $members $at $at] 0 [list $first]]
+    } else {
+        set single [lsearch -exact [lmap unit $members { llength $unit }] 1]
+        set moved [lindex $members $single]
+        set members [linsert [lreplace $members $single $single] 0 [list $first]]
+        lset chain_units $from [lreplace [lindex $chain_units $from] $at $at $moved]
+    }
+    lset chain_units $chain $members
+}
+
 # The net that a scan input takes from a chain's previous net
 # A net that meets a pad, directly or through a scan output mux, carries a port budget, so its scan branch leaves
 # through a buffer beside its driver, and the hop's wire does not load the pad's path.
@@ -203,7 +241,7 @@ proc scan_branch {net} {
     }
     set name scan_branch_$::hop_buffers
     set buffer [odb::dbInst_create $::block [$::db findMaster $::scan_branch_buffer] $name]
-    set branch [odb::dbNet_create $::block $name]
+    set branch [odb::dbNet_create $::block ${name}_out]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $branch
     $buffer setLocation {*}[centre $driver]
@@ -233,7 +271,7 @@ foreach chain {0 1 2 3} segment $chain_units {
     # scan input serves the shift alone, so the chain's end reaches it through a delay cell.
     set scan_out [lindex $chain_outputs $chain]
     set delay [odb::dbInst_create $block [$db findMaster $scan_out_delay] scan_out_delay_$chain]
-    set delayed [odb::dbNet_create $block scan_out_delay_$chain]
+    set delayed [odb::dbNet_create $block scan_out_delay_${chain}_out]
     [$delay findITerm A] connect [scan_branch $previous]
     [$delay findITerm X] connect $delayed
     $delay setLocation {*}[centre [$scan_out getInst]]
@@ -299,7 +337,7 @@ while {[llength $loads] > $scan_enable_fanout} {
         set spot [lindex [lsort -integer -index 0 [lmap load $group { list [distance [lindex $load 1] $middle] [lindex $load 1] }]] 0 1]
         set name scan_enable_${level}_[expr {$i / $scan_enable_fanout}]
         set buffer [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_out]
         $net setSigType SIGNAL
         [$buffer findITerm X] connect $net
         foreach load $group {
