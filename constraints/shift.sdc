@@ -26,3 +26,11 @@ set_input_delay {*}$scan_outside -min 2.0 $scan_inputs
 set scan_outputs [lmap port [all_outputs] { expr {[string match dl?_clk [get_name $port]] ? [continue] : $port} }]
 set_output_delay {*}$scan_outside -max 20.0 $scan_outputs
 set_output_delay {*}$scan_outside -min -2.0 $scan_outputs
+
+# Channel FIFO reads
+# Every flop takes its scan input in shift, because scan_en is held at 1 above and reaches each scan enable through
+# buffers alone. A path into a data pin is then never captured. The channel FIFOs' storage is written by core
+# registers and read by link registers, which lag them by about 1.3 ns here, so these reads are kept out of the hold
+# check as they are in operation. The flow's constraint check shows each such register's scan enable at 1.
+set shift_data_ends [get_pins {*.u_channel.shift_word*/D}]
+set_false_path -hold -from [get_cells {*.u_fifo.storage*}] -to $shift_data_ends

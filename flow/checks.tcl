@@ -52,6 +52,29 @@ dict for {heading names} $offenders {
     incr failures
 }
 
+# Data pins kept out of the hold check in shift
+# Each must belong to a flop whose scan enable the mode holds at 1.
+if {[info exists shift_data_ends]} {
+    set held_low 0
+    foreach pin $shift_data_ends {
+        set enable [get_pins -of_objects [get_cells -of_objects $pin] -filter "name == SCE"]
+        set text ""
+        if {[llength $enable]} {
+            with_output_to_variable text [list report_constant $enable]
+        }
+        if {![regexp {\mSCE 1\M} $text]} {
+            if {$held_low < 5} {
+                puts "FAIL $mode: [get_full_name $pin] is out of the hold check, but its scan enable is not held at 1"
+            }
+            incr held_low
+        }
+    }
+    if {$held_low} {
+        incr failures
+    }
+    puts "$mode: [llength $shift_data_ends] data pins out of the hold check, $held_low without their scan enable at 1"
+}
+
 # Supplies
 # Every supply pin of every instance is on its net, and each core net is one connected grid; cells are judged by
 # their nets alone, since they sit on rows only after detailed placement.
