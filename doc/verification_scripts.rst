@@ -1,12 +1,14 @@
 Verification scripts
 ====================
 
-Two short simulations of the chip top cell_switch cover what the sign-off testbench does not. The first runs the chip
-from power-up in four states and looks for an unknown value at a control output. The second shifts a pattern through
-the four scan chains of a stitched netlist. Both run with the kit's cell, pad and SRAM models (SRAMs with FUNCTIONAL
-defined), with every cell at zero delay because specify blocks are left out. The kit's Verilog models, UDPs included,
+Three short simulations cover what the sign-off testbench does not. The first runs the chip top cell_switch from
+power-up in four states and looks for an unknown value at a control output. The second shifts a pattern through the
+four scan chains of a stitched netlist of cell_switch. The third measures the lookup latency of switch_core. They run
+with the kit's cell and SRAM models (SRAMs with FUNCTIONAL defined), the first two with its pad models as well, and
+with every cell at zero delay because specify blocks are left out. The kit's Verilog models, UDPs included,
 are read as they are, so no cell models have to be made from the Liberty files. Each bench ends with a verdict line of
-its own, and each script exits with 0 when the check passed, 1 when it failed and 2 when it could not be run.
+its own, and each script exits with 0 when the check passed, 1 when it failed and 2 when it could not be run. A
+fourth script judges the supply grid from the files of a sign-off run, with the same exit codes.
 
 Four-state run from power-up
 ----------------------------
@@ -120,6 +122,83 @@ Note that a netlist whose nets are declared as wide vectors makes the shift run 
 bit wakes every reader of the vector. Four chains of 1,000 flops on vector nets took 37 s, against 0.5 s on scalar
 nets. Synthesis and the layout tool both write scalar nets.
 
+Lookup latency
+--------------
+
+``scripts/lookup_latency_check`` runs ``tests/lookup_latency_tb.sv`` on switch_core from the RTL and checks the
+lookup budget of Lookup and assembly, section Lookup pipeline, without contention. The cycle in which an assembler
+pops a header word from its uplink's FIFO (fifo_pop high with start_of_cell set and abort clear) counts as cycle 1. The
+result has arrived in the cycle in which the assembler takes lookup_valid into its result register (entry_mask,
+entry_error and result_known), the register from which the queue manager later gets enqueue_mask. The figure is the
+number of that cycle, 6 in the table of that section. The bench samples at the falling edge of core_clk and
+reads these signals by their hierarchical names.
+
+The enqueue itself waits for the whole cell and its bank write, 153 to 164 cycles after the header's pop in a copy of
+the bench that printed it. The check does not time it, but every enqueued mask must equal the entry's mask, so the
+result that was timed is the one that reaches the queue manager.
+
+The bench sets the chip up over the register ring and then sends cells as follows.
+
+#. core_clk, link_clk and ring_clk run at 8.333, 10 and 40 ns, and the three resets rise together at 640 ns.
+#. Ring frames read the identity, turn the scrubber off (node 12, 0x009 = 0), enable every uplink and write table
+   entry 5 with beam mask 0x005 and label 0x155 at the NUM_BEAMS that the identity gives. The entry is read back
+   before any cell is sent.
+#. Each uplink in turn, from 0 to 3, sends three one-cell frames to entry 5 at line rate. The next uplink starts after
+   the three enqueues of the one before.
+
+Every measurement window must be free of contention. From the pop to the result no other uplink may request a lookup,
+node 10 and the scrubber may not request the table, and the table must see exactly one access. The bench prints one
+line per measurement and a summary line with the worst figure. It fails when a figure exceeds the limit (6 unless
+``--limit`` gives another), when a result or enqueued mask is wrong, when a window saw contention, when fewer than 12
+measurements or enqueues were made, or when the watchdog ends the run at 80 us. With ``--patch FILE`` the check runs
+on a copy of rtl/ with the patch applied in the build folder. The script also reads the worst figure from the summary
+line and compares it with the limit, and a run without a verdict and a summary line exits with 2.
+
+Supply grid at the power virus
+------------------------------
+
+The static drop on VDD and VSS must stay within 2% of the supply at 1.25 times the power virus, and the supply current
+density under 70% of the technology LEF's DCCURRENTDENSITY at that load. Sign-off judges the drop at the virus itself
+against 1.6% and leaves current density to the project. ``scripts/power_grid_check`` reads what the sign-off ir check
+writes into its run folder (``ir/NET.voltage.csv``, ``ir/NET.current.csv`` in amperes, ``report.json`` and the layout
+in ``layout/final.def``) and scales drop and current by 1.25, because a static solution is linear in the load current.
+The power virus is the heavier of the two bench runs that stress the chip, memory BIST on all twelve macros
+(``+test=bist +seed=10``) and line-rate broadcast of alternating-bit payload (``+test=broadcast +seed=11``). Each
+prints FIGURE lines for the start and end of its active part, which give the power window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Taken from
+   * - supply
+     - report.json's drop item of the power net, which names the worst instance and its share. With that instance's
+       voltage in the voltage file it gives the supply (1.2000 V on the typical corner). The ground net's item must
+       agree within 0.2%. A net whose median pin voltage is below half the highest is a ground net.
+   * - drop
+     - supply minus pin voltage on a power net, pin voltage on a ground net, over every pin of the voltage file. Filler
+       pins count, since they sit on the same rails.
+   * - wire width
+     - the current file holds the two nodes and the current of each segment but no width, so the width comes from the
+       layout: special wiring, supply pins and the metal of placed vias, where the widest shape that holds the segment
+       counts, and the supply pins of placed cells, pads and macros from the LEFs given with ``--cell-lef``
+   * - cuts
+     - the via's cut count from the DEF's VIAS section or the technology LEF. The solver joins a via array over k of
+       its nodes, so each connection stands for cuts / k cuts.
+
+A segment on a routing layer is judged by current / (width x limit) and a via connection by current per cut over the
+limit. The solver also joins every cell pin in the rows to the rail by short slanted segments, which stand for the
+cell's own pin metal. These are printed apart and not judged, since the library owns that metal. Pads and macros are
+judged with the grid. A segment that lies on no wire, via or pin of its net, a layer that the LEF does not have or
+that has no DCCURRENTDENSITY, a malformed line and a missing file all end the check with status 2.
+
+The script prints the worst drop of each net in mV and percent with its place, then for every layer the worst share
+of the LEF limit, where it lies, the current and width or cuts, and how many segments exceed the density limit, and
+finally a FAIL line for each violation or one PASS line. With ``--maps DIR`` it writes ``NET.drop.png`` and
+``NET.density.png``, 800 pixels square with a legend strip below, in tiles of 1/160 of the die (19.8 um). The drop map
+runs from 0 to the drop limit and the density map from 0 to the density limit, each over all layers. Tiles above the
+limit are magenta, and dark grey tiles hold no pin or segment. A run on the whole chip takes about 70 s.
+
 Running the checks
 ------------------
 
@@ -139,6 +218,11 @@ Running the checks
      - the scan shift, CHAINS being the chain file (``build/flow/scan_chains.txt`` by default) or four lengths in quotes
    * - ``scan-shift-example``
      - the scan shift on the example netlist of tests/cases
+   * - ``lookup-latency``
+     - the lookup latency of the RTL, against LOOKUP_LIMIT (6 by default)
+   * - ``power-grid SIGNOFF_RUN=DIR``
+     - the supply grid check on a sign-off run folder (``build/signoff/cell_switch`` by default), maps in
+       ``build/checks/power_grid/``
    * - ``check-faults``
      - every check on its bad input, passing only when each of them fails there for the planted reason
 
@@ -164,6 +248,16 @@ Bad inputs
    * - scan shift
      - ``scan_example_swapped.v``, in which chains 1 and 3 exchange their tails after the second flop
      - status 1, and the bits of chain 1 differ
+   * - lookup latency
+     - ``lookup_latency_extra_stage.patch``, applied to a copy of rtl/ in the build folder, which registers
+       lookup_valid and the result bus once more in conn_lookup
+     - status 1 with the worst figure over the limit, while the same check on the RTL passes
+
+   * - supply grid
+     - ``power_grid_bad/``, a run folder of a 100 um die with one rail and one strap per net, whose current and
+       voltage files are a few lines in the sign-off's format
+     - status 1, with one VDD Metal1 segment at 85% of the LEF limit and a VSS drop of 2.08%, both at 1.25 times the
+       load
 
 ``scan_example.v`` is the good input. It holds four chains of sg13g2_sdfrbp_1 (5, 5, 4 and 5 flops) between the
 chip's scan pads, on the link clock multiplexer and through the scan output multiplexers, and
@@ -199,6 +293,23 @@ Results
      - PASS in 2 s, and FAIL with one expected length off by one
    * - scan shift on the placed netlist, whose chains are not stitched yet
      - FAIL as expected, since the walking one comes out of no chain
+   * - lookup latency on the RTL (``make lookup-latency``)
+     - PASS, 6 cycles in each of the 12 measurements, three on every uplink, with NUM_BEAMS 12
+   * - lookup latency with the extra stage (``make fault-lookup-latency``)
+     - FAIL as required, 7 cycles in each of the 12 measurements. The cells were still enqueued with the right mask.
+
+   * - power of memory BIST on all twelve macros, from bist_start_ns to bist_end_ns (214,913 to 307,713 ns), on the
+       first routed layout
+     - 243.5 mW, the power virus
+   * - power of line-rate broadcast, from broadcast_start_ns to broadcast_end_ns (73,328 to 152,728 ns), same layout
+     - 181.3 mW
+   * - supply grid on the ir run of that layout at the BIST power (``make power-grid``)
+     - PASS. At 1.25 times the load VDD drops 7.94 mV (0.66%) near (1316, 1217) and VSS 16.8 mV (1.40%) at
+       (1566.3, 654.2), in the narrow rows between the SRAM banks. The worst density is 46.4% on a VSS Metal1 rail at
+       (2791.3, 1508.2) near the east edge, and no layer above Metal1 exceeds 22%. Cell pins in rows reach 72.3%
+       at (2749.6, 1508.1), which is not judged.
+   * - supply grid on the bad run folder (``make fault-power-grid``)
+     - FAIL as required
 
 Every simulation took under 3 s. The stitched netlist of the flow and its chain file do not exist yet, so the scan
 shift has not been run on them. No run used SDF timing, a random start state or a routed netlist.

@@ -1,4 +1,4 @@
-# Four-state run from power-up and scan shift through every chain, included by the top-level Makefile
+# Four-state run from power-up, scan shift through every chain and lookup latency, included by the top-level Makefile
 
 CHECKS_BUILD := build/checks
 CHECK_SEED ?= 1
@@ -10,12 +10,14 @@ NO_CELLS ?=
 four_state_cells = $(if $(or $(EXTRA_RTL),$(NO_CELLS)),--no-cells)
 NETLIST ?=
 CHAINS ?= build/flow/scan_chains.txt
+SIGNOFF_RUN ?= build/signoff/cell_switch
+LOOKUP_LIMIT ?= 6
 
 # The simulator command comes from tools/tools.mk.
 export SIM
 
-.PHONY: four-state four-state-netlist scan-shift scan-shift-example check-faults \
-        fault-four-state fault-scan-cut fault-scan-swapped
+.PHONY: four-state four-state-netlist scan-shift scan-shift-example lookup-latency check-faults \
+        fault-four-state fault-scan-cut fault-scan-swapped power-grid fault-power-grid fault-lookup-latency
 
 four-state:
 	@scripts/four_state_check --seed $(CHECK_SEED) --build $(CHECKS_BUILD)/four_state_rtl $(addprefix --extra ,$(EXTRA_RTL)) \
@@ -32,10 +34,23 @@ scan-shift-example:
 	@scripts/scan_shift_check --netlist tests/cases/scan_example.v --chains tests/cases/scan_example_chains.txt \
 	  --seed $(CHECK_SEED) --build $(CHECKS_BUILD)/scan_example
 
+lookup-latency:
+	@scripts/lookup_latency_check --limit $(LOOKUP_LIMIT) --build $(CHECKS_BUILD)/lookup_latency_rtl
+
+# Supply grid at 1.25 times the power virus, from the drop and current files of a sign-off run
+power_grid_lefs = --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+  $(addprefix --cell-lef ,$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+    $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+    $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef)
+
+power-grid:
+	@scripts/power_grid_check --run $(SIGNOFF_RUN) $(power_grid_lefs) --maps $(CHECKS_BUILD)/power_grid
+
 # Bad inputs
 # Each check must end with status 1 and report the planted fault. A run that could not be made (status 2), or one
 # that fails for another reason, does not count. The same check on the good input must not report that fault, so
-# the four-state fault still counts while the RTL has faults of its own; the scan example must pass outright.
+# the four-state fault still counts while the RTL has faults of its own; the scan example and the lookup latency of
+# the RTL must pass outright.
 define expect_failure
 	@mkdir -p $(CHECKS_BUILD)/faults
 	@$(2) > $(CHECKS_BUILD)/faults/$(1).log 2>&1; status=$$?; \
@@ -66,6 +81,17 @@ fault-scan-swapped: scan-shift-example
 	$(call expect_failure,scan_example_swapped,scripts/scan_shift_check --netlist tests/cases/scan_example_swapped.v \
 	  --chains tests/cases/scan_example_chains.txt --build $(CHECKS_BUILD)/faults/scan_example_swapped,^scan chain 1: .* bits differ)
 
+fault-lookup-latency: lookup-latency
+	$(call expect_failure,lookup_latency_extra_stage,scripts/lookup_latency_check \
+	  --patch tests/cases/lookup_latency_extra_stage.patch --limit $(LOOKUP_LIMIT) \
+	  --build $(CHECKS_BUILD)/faults/lookup_latency_extra_stage,^lookup-latency: over the limit)
+
+# One Metal1 segment of VDD carries 85 % of its limit and VSS drops 2.08 %, both at 1.25 times the load.
+fault-power-grid:
+	$(call expect_failure,power_grid_density,scripts/power_grid_check --run tests/cases/power_grid_bad $(power_grid_lefs) \
+	  --maps $(CHECKS_BUILD)/faults/power_grid_bad,^power grid FAIL: VDD Metal1: 1 of 2 segments over 70 %)
+	$(call expect_failure,power_grid_drop,scripts/power_grid_check --run tests/cases/power_grid_bad $(power_grid_lefs),^power grid FAIL: VSS: drop 2.083 % over 2 %)
+
 .NOTPARALLEL: check-faults
-check-faults: fault-four-state fault-scan-cut fault-scan-swapped
+check-faults: fault-four-state fault-scan-cut fault-scan-swapped fault-lookup-latency fault-power-grid
 	@echo "check-faults: every check failed on its bad input"
