@@ -34,6 +34,12 @@ module reset_control (
     logic core_running_ring;
     logic core_running_echo;
     logic link_running_echo;
+    logic link_running_core_selected;
+    logic ring_running_core_selected;
+    logic core_running_link_selected;
+    logic core_running_ring_selected;
+    logic core_running_echo_selected;
+    logic link_running_echo_selected;
     logic fifo_pads_n;
     logic fifo_core_synced_n;
     logic fifo_link_synced_n;
@@ -113,10 +119,39 @@ module reset_control (
         .q     (core_running_ring)
     );
 
-    assign link_in_reset_core = test_mode ? !link_rst_n : !link_running_core;
-    assign ring_in_reset_core = test_mode ? !ring_rst_n : !ring_running_core;
-    assign core_in_reset_link = test_mode ? !core_rst_n : !core_running_link;
-    assign core_in_reset_ring = test_mode ? !core_rst_n : !core_running_ring;
+    // Each choice of test mode is a kept mux, so that with test_mode low no pad reaches a running register
+    reset_mux u_link_in_reset_core_mux (
+        .functional_n (link_running_core),
+        .test_n       (link_rst_n),
+        .test_mode    (test_mode),
+        .reset_n      (link_running_core_selected)
+    );
+
+    reset_mux u_ring_in_reset_core_mux (
+        .functional_n (ring_running_core),
+        .test_n       (ring_rst_n),
+        .test_mode    (test_mode),
+        .reset_n      (ring_running_core_selected)
+    );
+
+    reset_mux u_core_in_reset_link_mux (
+        .functional_n (core_running_link),
+        .test_n       (core_rst_n),
+        .test_mode    (test_mode),
+        .reset_n      (core_running_link_selected)
+    );
+
+    reset_mux u_core_in_reset_ring_mux (
+        .functional_n (core_running_ring),
+        .test_n       (core_rst_n),
+        .test_mode    (test_mode),
+        .reset_n      (core_running_ring_selected)
+    );
+
+    assign link_in_reset_core = !link_running_core_selected;
+    assign ring_in_reset_core = !ring_running_core_selected;
+    assign core_in_reset_link = !core_running_link_selected;
+    assign core_in_reset_ring = !core_running_ring_selected;
 
     // Echoes of the own reset from the far domain
     sync_cell u_core_echo (
@@ -133,8 +168,22 @@ module reset_control (
         .q     (link_running_echo)
     );
 
-    assign core_reset_echo = test_mode ? !core_rst_n : !core_running_echo;
-    assign link_reset_echo = test_mode ? !link_rst_n : !link_running_echo;
+    reset_mux u_core_reset_echo_mux (
+        .functional_n (core_running_echo),
+        .test_n       (core_rst_n),
+        .test_mode    (test_mode),
+        .reset_n      (core_running_echo_selected)
+    );
+
+    reset_mux u_link_reset_echo_mux (
+        .functional_n (link_running_echo),
+        .test_n       (link_rst_n),
+        .test_mode    (test_mode),
+        .reset_n      (link_running_echo_selected)
+    );
+
+    assign core_reset_echo = !core_running_echo_selected;
+    assign link_reset_echo = !link_running_echo_selected;
 
     // FIFO pointers, cleared only while core and link are both in reset
     assign fifo_pads_n = core_rst_n | link_rst_n;
