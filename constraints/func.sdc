@@ -32,7 +32,9 @@ set_case_analysis 0 [get_ports scan_en]
 source constraints/common.tcl
 
 # Uplinks: data changes 1.0 to 4.5 ns after link_clk at the pads
-set link_outside [at_mean_arrival link_clk]
+# The port budgets hold at the pins, so each delay counts from its clock's edge at the clock pad, and the clock
+# tree's insertion counts against the chip.
+set link_outside [list -clock link_clk]
 set uplink_inputs [get_ports {ul*_data[*] ul*_valid ul*_sof}]
 set_input_delay {*}$link_outside -max 4.5 $uplink_inputs
 set_input_delay {*}$link_outside -min 1.0 $uplink_inputs
@@ -49,7 +51,7 @@ foreach channel {0 1 2 3} {
 }
 
 # Ring: 12 ns clock-to-out at the upstream device and 2 ns input hold at the next one
-set ring_outside [at_mean_arrival ring_clk]
+set ring_outside [list -clock ring_clk]
 set_input_delay {*}$ring_outside -max 12.0 [get_ports ring_in]
 set_input_delay {*}$ring_outside -min 2.0 [get_ports ring_in]
 set_output_delay {*}$ring_outside -max 28.0 [get_ports ring_out]

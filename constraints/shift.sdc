@@ -19,7 +19,8 @@ set_case_analysis 1 [get_ports scan_en]
 source constraints/common.tcl
 
 # Every other port changes 2.0 to 20.0 ns after the scan clock, and outputs are valid 20.0 ns after it and held 2.0 ns
-set scan_outside [at_mean_arrival core_clk]
+# They count from the scan clock's edge at its pad, as the port budgets hold at the pins.
+set scan_outside [list -clock core_clk]
 set scan_inputs [all_inputs -no_clocks]
 set_input_delay {*}$scan_outside -max 20.0 $scan_inputs
 set_input_delay {*}$scan_outside -min 2.0 $scan_inputs
