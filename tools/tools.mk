@@ -21,6 +21,9 @@ PNR_VERSION = $(shell $(PNR_TOOL) -version 2>/dev/null | head -1)
 IMAGE = QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -threads $(THREADS) -no_splash -exit
 IMAGE_VERSION = $(shell $(IMAGE_TOOL) -version 2>/dev/null | head -1)
 
+# Repair on the routed database, with the layout tool's own command for it
+ROUTE_REPAIR := tools/route_repair.tcl
+
 SIGNOFF = $(SIGNOFF_TOOL)
 
 # Simulation: the command takes a file list after -f and exits non-zero on $error or a failed assertion
@@ -33,3 +36,6 @@ EQUIV_TOOL := eqcheck
 EQUIV_REFERENCE = $(SYNTH_TOOL) ref --threads $(THREADS)
 EQUIV = $(EQUIV_TOOL) --config
 EQUIV_JOB := tools/equivalence/job.yaml.in
+
+# GDS of the final database with the seal ring and metal fill, by the layout tool's own writer and rule file
+GDS = $(PNR) -log $(BUILD)/gds.log tools/gds.tcl
