@@ -15,3 +15,8 @@ set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 source /opt/signoff/sdc.tcl
+
+# Clocks behind a built tree are propagated
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
