@@ -1,4 +1,4 @@
-# Build of the chip from the RTL through placement
+# Build of the chip from the RTL to the final database
 
 include tools/tools.mk
 
@@ -108,6 +108,39 @@ $(BUILD)/global_route.odb: $(BUILD)/global_route.inputs
 .PHONY: global-route
 global-route: $(BUILD)/global_route.odb
 
+# Detailed routing, then the final database with fill cells, its DEF, netlist and parasitics
+$(eval $(call inputs,detail_route,$(BUILD)/global_route.odb flow/detail_route.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS),$(PNR_VERSION)))
+$(BUILD)/detail_route.odb: $(BUILD)/detail_route.inputs
+	$(call stage,detail_route)
+
+# Repair on the routes, an ECO on the routed database: the chains' hold in shift, then func at both corners
+repair_stage = @start=$$(date +%s); REPAIR_MODE=$(1) REPAIR_FROM=$(2) $(PNR) -log $(BUILD)/route_repair_$(1).log $(ROUTE_REPAIR) \
+	  > /dev/null 2>&1 || { tail -30 $(BUILD)/route_repair_$(1).log; exit 1; }; echo "route_repair_$(1): $$(( $$(date +%s) - start )) s"
+
+$(eval $(call inputs,route_repair_shift,$(BUILD)/detail_route.odb $(ROUTE_REPAIR) flow/report.tcl $(FLOW_SCRIPTS) constraints/shift.sdc constraints/common.tcl,$(PNR_VERSION)))
+$(BUILD)/route_repair_shift.odb: $(BUILD)/route_repair_shift.inputs
+	$(call repair_stage,shift,detail_route)
+
+$(eval $(call inputs,route_repair_func,$(BUILD)/route_repair_shift.odb $(ROUTE_REPAIR) flow/report.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS),$(PNR_VERSION)))
+$(BUILD)/route_repair_func.odb: $(BUILD)/route_repair_func.inputs
+	$(call repair_stage,func,route_repair_shift)
+
+FINAL_FROM ?= route_repair_func
+export FINAL_FROM
+$(eval $(call inputs,final,$(BUILD)/$(FINAL_FROM).odb flow/final.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS),$(PNR_VERSION) $(FINAL_FROM)))
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.inputs
+	$(call stage,final)
+
+.PHONY: route final
+route: $(BUILD)/detail_route.odb
+final: $(BUILD)/final.def
+
+# Timing of the final database on its extracted parasitics, a session for each mode and corner
+$(BUILD)/final_%_timing.txt: $(BUILD)/final.odb $(BUILD)/final.spef flow/timing.tcl flow/report.tcl $(CONSTRAINTS) constraints/shift.sdc
+	@run=$*; TIMING_STAGE=final TIMING_SDC=constraints/$${run%_*}.sdc TIMING_CORNER=$${run#*_} TIMING_SPEF=$(FLOW_BUILD)/final.spef \
+	  $(PNR) -log $(BUILD)/timing_final_$*.log flow/timing.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/timing_final_$*.log; exit 1; }
+	@echo "timing: $@"
+
 # Timing after the trees, each mode and corner in a session of its own: a generated clock's latency mixes the
 # corners of one session.
 TIMING_RUNS := func_slow func_fast shift_slow shift_fast
@@ -118,10 +151,61 @@ $(BUILD)/scan_hold_%_timing.txt: $(BUILD)/scan_hold.odb flow/timing.tcl flow/rep
 
 cts: $(addprefix $(BUILD)/scan_hold_,$(addsuffix _timing.txt,$(TIMING_RUNS)))
 
+# Sign-off GDS from the final database: the kit's seal ring, then the layout with metal fill
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+SEALRING_SCRIPT := $(KIT_KLAYOUT)/tech/scripts/sealring.py
+KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
+KLAYOUT_VERSION = $(shell klayout -v 2>/dev/null)
+GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+             $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+             $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+             $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+             $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
+
+.PHONY: gds
+gds: $(BUILD)/$(TOP).gds
+
+# Die width and height in um
+$(BUILD)/die.txt: $(BUILD)/final.odb
+	@echo 'read_db $<; set die [[ord::get_db_block] getDieArea]; set dbu [[ord::get_db_block] getDefUnits]; \
+	  set file [open $@ w]; puts $$file "[expr {[$$die dx] / double($$dbu)}] [expr {[$$die dy] / double($$dbu)}]"; close $$file' \
+	  | $(PNR) /dev/stdin > /dev/null 2>&1 || { echo "die: cannot read $<"; exit 1; }
+
+# The ring's outer boundary (EdgeSeal.boundary) is the die outline. Its metal lies 25 to 36.4 um inside it, within the
+# band that the floorplan keeps free outside the bond pads. The kit's script gives its width to the y axis, so the
+# die's height goes in as width.
+$(eval $(call inputs,sealring,$(BUILD)/die.txt $(SEALRING_SCRIPT),$(KLAYOUT_VERSION)))
+$(BUILD)/sealring.gds: $(BUILD)/sealring.inputs
+	@read width height < $(BUILD)/die.txt; \
+	  $(KLAYOUT) -r $(SEALRING_SCRIPT) -rd width=$$height -rd height=$$width -rd output=$@ > $(BUILD)/sealring.log 2>&1 \
+	  || { tail -20 $(BUILD)/sealring.log; exit 1; }
+	@echo "sealring: $@"
+
+# Metal fill comes with the layout; Activ and GatPoly fill is added after it, since the router's fill has neither.
+$(eval $(call inputs,gds,$(BUILD)/final.odb $(BUILD)/sealring.gds tools/gds.tcl tools/fill.json scripts/device_fill.py $(GDS_CELLS) $(FLOW_SCRIPTS),$(PNR_VERSION) $(KLAYOUT_VERSION)))
+$(BUILD)/$(TOP).gds: $(BUILD)/gds.inputs
+	@start=$$(date +%s); GDS_CELLS="$(GDS_CELLS)" $(GDS) > /dev/null 2>&1 || { tail -30 $(BUILD)/gds.log; exit 1; }; \
+	  echo "gds: metal fill $$(( $$(date +%s) - start )) s"
+	@$(PYTHON_EXE) scripts/device_fill.py --input $(BUILD)/$(TOP)_metal.gds --output $@ --top $(TOP) > $(BUILD)/device_fill.log 2>&1 \
+	  || { tail -20 $(BUILD)/device_fill.log; exit 1; }
+	@cat $(BUILD)/device_fill.log
+
+.PHONY: final-timing
+final-timing: $(addprefix $(BUILD)/final_,$(addsuffix _timing.txt,$(TIMING_RUNS)))
+
+picture_rule = @PICTURE_STAGE=$(1) $(IMAGE) -log $(BUILD)/picture_$(1).log flow/picture.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(BUILD)/picture_$(1).log; exit 1; }; echo "picture: $(BUILD)/$(1).png"
+
 $(eval $(call inputs,picture,$(BUILD)/placed.def flow/picture.tcl $(FLOW_SCRIPTS),$(IMAGE_VERSION)))
 $(BUILD)/placed.png: $(BUILD)/picture.inputs
-	@$(IMAGE) -log $(BUILD)/picture.log flow/picture.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
-	@echo "picture: $@"
+	$(call picture_rule,placed)
+
+$(eval $(call inputs,picture_final,$(BUILD)/final.def flow/picture.tcl $(FLOW_SCRIPTS),$(IMAGE_VERSION)))
+$(BUILD)/final.png: $(BUILD)/picture_final.inputs
+	$(call picture_rule,final)
+
+.PHONY: picture-final
+picture-final: $(BUILD)/final.png
 
 # Checks
 MODES := $(basename $(notdir $(wildcard constraints/*.sdc)))
@@ -155,6 +239,14 @@ test-floorplan-check: $(BUILD)/detail_place.odb
 	    && grep -q "^FAIL pads on the south side in table order" $$log && grep -q "^FAIL database routes signals" $$log && grep -q "^FAIL port registers inside their regions" $$log \
 	    && echo "floorplan check: every planted fault found"
 
+# The constraint check must refuse the shift mode's hold exception once the scan enable is held low
+.PHONY: test-constraint-check
+test-constraint-check: $(BUILD)/scan_stitch.odb
+	@CHECK_STAGE=scan_stitch CHECK_SDC=tests/cases/shift_scan_en_low.sdc $(PNR) -log $(BUILD)/checks_fault.log flow/checks.tcl \
+	  > /dev/null 2>&1; status=$$?; log=$(BUILD)/checks_fault.log; grep -h -m 2 "^FAIL" $$log; \
+	  [ $$status -ne 0 ] && grep -q "is out of the hold check, but its scan enable is not held at 1" $$log \
+	    && echo "constraint check: the planted fault found"
+
 # Equivalence of the stitched netlist with the RTL
 include tools/equivalence.mk
 
@@ -186,5 +278,6 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) scan-shift-flow
 	$(MAKE) test-floorplan-check
+	$(MAKE) test-constraint-check
 	$(MAKE) equivalence
 	$(MAKE) early

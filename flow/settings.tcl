@@ -134,3 +134,16 @@ set hold_margin 0.1
 # Lag of the link and ring registers behind the core registers in shift, at slow. The shift outputs must hold 2.0 ns
 # after the mean clock arrival, and an output pad takes only about 1.3 ns at the fast corner.
 set shift_output_lag 1.3
+
+# Detailed routing
+# Fill cells, widest first; no decap cells
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Extraction rules of the platform
+set extraction_rules $platform/IHP_rcx_patterns.rules
+# Margins of the repair on the routes, in ns
+set route_hold_margin 0.05
+set route_setup_margin 0.05
+# Margins of the slew and load repair on the routes, in percent of the limits: sign-off's extraction reads a few nets
+# slightly heavier than the repair's
+set route_slew_margin 5
+set route_cap_margin 10

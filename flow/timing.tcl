@@ -1,4 +1,4 @@
-# Timing of a stage's database in one mode, at one corner or at both
+# Timing of a stage's database in one mode, at one corner or at both, on estimated or extracted parasitics
 
 source flow/settings.tcl
 source flow/load.tcl
@@ -16,7 +16,11 @@ if {$corner eq "both"} {
 set ::clock_tree_built 1
 read_sdc $sdc
 read_wire_values
-estimate_parasitics -placement
+if {[info exists ::env(TIMING_SPEF)]} {
+    read_spef $::env(TIMING_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 source flow/report.tcl
 set name ${stage}_[file rootname [file tail $sdc]]_$corner
