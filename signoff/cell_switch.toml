@@ -3,10 +3,27 @@
 include = "signoff/cell_switch.limits.toml"
 design = "design.json"
 
+# Build folder of the flow
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/placed.def"
-gds = "build/flow/cell_switch.gds"
+synth = "$flow/synth.v"
+def = "$flow/final.def"
+gds = "$flow/cell_switch.gds"
+
+# The kit's views, with the pad and bond pad LEFs that the layout places
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
+# Power: the heavier half of the power virus, BIST on all twelve macros at once (243.5 mW at typical against 181.3 mW
+# for the broadcast of alternating bits), over the window that the run marks, with the drop at the slow corner
+[power]
+workload = "+test=bist +seed=10"
+from_ns = "bist_start_ns"
+to_ns = "bist_end_ns"
+corner = "slow_1p08V_125C"
 
 # Modes
 [[mode]]
@@ -53,3 +70,59 @@ hold = { scan_en = 0 }
 ports = ["dl*_data[0]"]
 stage = "layout"
 reason = "the scan flops, chains and enable tree are added in layout; every flop takes its data input while scan_en is low, and a chain's end reaches dlN_data[0] through the scan output mux, whose scan input the RTL ties low"
+
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.gen_*.u_fifo.write_code", "u_core.gen_*.u_fifo.read_code"]
+reason = "Gray-coded FIFO pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ring.*.request_toggle", "u_core.u_ring.*.acknowledge_toggle"]
+reason = "request or acknowledge toggle of a ring node"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["dl*_hold"]
+reason = "downlink hold from the receiver, asynchronous to the link clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_control.uplink_open", "u_core.u_control.uplink_accept"]
+reason = "uplink open and accept levels from the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_reset.u_*_sync.stage2", "u_core.u_reset.u_*_copy_*.stage2"]
+reason = "reset level of another domain, copied or echoed back"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "link_rst_n", "ring_rst_n"]
+to = ["u_core.u_reset.u_*_sync.stage1", "u_core.u_reset.u_*_sync.stage2"]
+reason = "reset pads into their synchronizers, and the FIFO and uplink ready resets combine the core and link pads before theirs"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring.*.held_address", "u_core.u_ring.*.held_data", "u_core.u_ring.*.held_write"]
+reason = "held by the ring node until acknowledged, and read only while the synchronized request is pending"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring.*.reply_data", "u_core.u_ring.*.reply_error"]
+to = ["u_core.u_ring.*.result"]
+reason = "written with the acknowledge toggle, and read only when the synchronized acknowledge closes the handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.gen_*.u_fifo.storage"]
+reason = "FIFO word written before the pointer that announces it, and read only while the synchronized write pointer shows it"
+
+# Output pads into the board
+# The limits give every pad a board load of 10 pF, over the output pad's Liberty limits on slew and load (at most
+# 2.6 pF and 1.2 ns), while its tables reach that load; the pad's own pin is held to its tables' range.
+[[timing.macro_pin]]
+name = ["u_pad_dl*_clk.u_cell/pad", "u_pad_dl*_data_*.u_cell/pad", "u_pad_dl*_valid.u_cell/pad", "u_pad_dl*_sof.u_cell/pad",
+        "u_pad_ul*_ready.u_cell/pad", "u_pad_ring_out.u_cell/pad"]
+reason = "the board's 10 pF load at every output pad lies beyond the pad's Liberty limits but within its tables"
