@@ -257,7 +257,9 @@ Each synchronizer's first stage is kept next to the second stage that it feeds, 
 can then end on a first stage, and a first stage still feeds nothing but its second stage. A segment boundary that
 would split such a pair takes the next single flop in its place.
 
-Chain N enters on the net behind the ulN_data[0] pad and leaves through the scan input of channel N's scan output
+Each chain starts on the capture register of its ulN_data[0] pad, a link_clk flop, which trades places with the
+chain's first single flop, so that the hop from the pad is timed under the pad's own port budget rather than bounded
+between clocks. Chain N enters on the net behind the ulN_data[0] pad and leaves through the scan input of channel N's scan output
 mux, which the RTL ties low. It reaches that input through a delay cell (sg13g2_dlygate4sd3_1), because the shift
 outputs must hold 2.0 ns after the scan clock and a pad into 10 pF takes only about 1.3 ns at the fast corner; the
 mux's scan input serves the shift alone. A scan hop that starts on a net with a pad on it, directly or through the
@@ -464,6 +466,35 @@ No endpoint fails in either mode at either corner, so every TNS is 0. The shift 
 run on core_clk there. The downlinks gain about 0.5 ns of setup over placement because the link tree's falling edge,
 which becomes the forwarded clock's rising edge, reaches the inverters about 0.6 ns later than its rising edge.
 
+Routing and the final database
+------------------------------
+
+Global routing (``flow/global_route.tcl``) uses Metal2 to TopMetal2 on the floorplan's tracks, with capacity cut by
+0.65 on Metal2, 0.5 on Metal3 and 0.15 above, so that Metal2 and Metal3 keep room for pin access. Slew, load and
+setup are repaired on the routes' parasitics and the changed nets routed again. The bank array needs room for the
+wires from the crossbars above it to the lower pair of rows, since the SRAMs block Metal1 to Metal4: the gap between
+the bank columns is 60 um and each bank channel 130 um. With these, no gcell edge is short of real tracks, and about
+2,200 tracks on 1,700 edges exceed the adjusted capacity, in the column gap and at the east end of the upper channel.
+The count moves by several hundred tracks with small changes of placement (1,249 to 2,255 over the last four builds).
+
+Detailed routing (``flow/detail_route.tcl``) routes on the global route's guides and cures antennas with jumpers and
+diodes. On the full design it takes under two minutes on 8 threads and leaves no violation and no antenna fault. The
+wire comes to 6.3 m with 743,000 vias. The pad straps' TopVia2 arrays leave out the parts near the grid generator's
+own cuts on the ring, which otherwise gave 294 cut shorts and cut spacing faults.
+
+The last violations are repaired as an ECO on the routed database by ``tools/route_repair.tcl``, one mode a session:
+first the chains' hold in shift at both corners, then setup and the slew and load limits in func at the slow corner,
+each on extracted parasitics with the changed nets routed again and bad rounds taken back. Func is repaired at the
+slow corner alone, because with both corners in one session the forwarded clocks' latency mixes them. The final stage
+(``flow/final.tcl``) places plain fill cells (no decap cells, which break M1.b), checks placement and antennas, and
+writes the final database, DEF, netlist without fill and the parasitics. The GDS (``make gds``) joins the cell, pad,
+bond pad and SRAM layouts, the kit's seal ring for the die, metal fill to the rules in ``tools/fill.json``, and an
+Activ and GatPoly fill of the free die area outside the cells (``scripts/device_fill.py``, about 40,000 tiles).
+
+The layout tool's extraction counts the metal of each input pad's outside pin into the port net (about 1.5 pF), which
+sign-off's extraction leaves out. Its timing of the final database therefore puts about 1.5 ns more on every input
+pad, clock pads included, than sign-off does, and the repair's own figures for the pad paths are pessimistic.
+
 Constraints
 -----------
 
@@ -503,8 +534,9 @@ load, derates, uncertainty). They name ports and leaf pins only, because sign-of
      - shift
      - generated from core_clk, inverted, since the link tree carries the scan clock; no output delay
 
-Port budgets count from the mean clock arrival at the registers (``at_mean_arrival``), which is the clock itself until
-the tree is built. Every pad is driven by sg13g2_buf_4 and loaded with 10 pF. Derates are 5% early and late on cells
+Port budgets hold at the pins, as the limits state for every port: each delay counts from its clock's edge at the
+clock's own pad, so the tree's insertion counts against the chip. Once the tree is built every clock is propagated.
+Every pad is driven by sg13g2_buf_4 and loaded with 10 pF. Derates are 5% early and late on cells
 and nets, and the uncertainty is 0.25 ns for setup and 0.05 ns for hold on every clock.
 
 test_mode and scan_en are held by case analysis: both at 0 in func and bist, both at 1 in shift. In shift, every clock
@@ -562,6 +594,13 @@ The asynchronous inputs get an input delay of 0 on the clock of the domain that 
 its synchronizer within one period of the capturing clock, so dlN_hold stops the channel within three link cycles
 of the pad and every reset assertion is seen by the next edge of its own clock. test_mode and scan_en are held by
 case analysis in every mode, so they carry no paths and need no bound.
+
+In shift every flop takes its scan input, so a path into a data pin is never captured. The channel FIFO reads,
+from the core registers that write the storage to the link registers that read it, lag by about 1.3 ns there and were
+all 177 of the shift hold misses after detailed routing. They are kept out of the hold check in shift, as they are in
+operation (``set_false_path -hold`` to ``*.u_channel.shift_word*/D``). The flow's constraint check proves the
+exception for each of its 256 data pins by showing that the flop's scan enable is held at 1 in that mode, and it fails
+on a copy of the shift constraints with scan_en held low (``make test-constraint-check``).
 
 A fourth mode for scan capture (test_mode 1, scan_en 0, core_clk at 40 ns) was tried. The sign-off configuration
 accepts it, but its early run fails, because the locked limits give no clock period, uncertainty, port budget, drive

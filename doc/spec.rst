@@ -14,7 +14,8 @@ Sizes
    * - NUM_BEAMS (parameter of cell_switch and switch_core)
      - 12, usable 12 to 17 (the outgoing label of 26 - NUM_BEAMS bits needs at least 9 bits). It was set from the first placement, where every value from 12 to 17 gave more than 80,000 placed instances and 12 came nearest the planned size.
    * - Placed instances
-     - about 83,000 at 12 beams (first placement), about 830 more for each beam
+     - about 83,000 at 12 beams before the clock trees (first placement), about 90,000 in the final layout, about 830
+       more for each beam
    * - Buffer
      - 8 banks of 64 cells, 512 cells, cell address c[8:0], bank c[8:6]
    * - Descriptors
@@ -23,6 +24,34 @@ Sizes
      - 8 core cycles, one burst of 8 words of 64 bits per bank
    * - Line rate
      - 128 link cycles per cell, 153.6 core cycles
+
+Outline
+-------
+
+The outline is frozen with the RTL. The core is square at 52% utilization of the placed design's cells and macros,
+with every flop counted at its scan twin's area since all of them are swapped after the floorplan. The die adds the
+pad ring to the core on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells of the synthesized netlist, flops at their scan twins
+     - 1,497,651 um2
+   * - Twelve SRAM macros
+     - 1,519,699 um2
+   * - Core side at 52%
+     - sqrt(3,017,350 / 0.52) = 2,408.9 um, rounded up to 638 rows of 3.78 um (2,411.64 um) and 5,025 sites of
+       0.48 um (2,412.00 um)
+   * - Ring band, pad, bond pad and seal ring band on each side
+     - 60 + 180 + 70 + 70 = 380 um
+   * - Die
+     - 2,412.00 + 2 x 380 = 3,172 um square, die_area_um2 10,061,584
+   * - Core area
+     - 5,816,876 um2 (core_area_um2)
+
+After the scan enable tree, the clock trees and the repairs the core is 55% full.
 
 Hierarchy
 ---------

@@ -8,4 +8,4 @@ foreach lef $cell_lefs {
     read_lef $lef
 }
 read_def $build/$stage.def
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/$stage.png
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/$stage.png
