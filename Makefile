@@ -268,7 +268,7 @@ include tests/unit.mk
 
 # Continuous integration: sign-off's source groups, unit benches, own checks, the flow through placement,
 # equivalence and the early constraint check. Each step stops the run when it fails.
-CI_GROUPS ?= lock,design,bench,mutants
+CI_GROUPS ?= lock,design,bench,mutants,coverage
 .PHONY: ci
 ci:
 	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_GROUPS) -j $(THREADS) --out build/ci/signoff
