@@ -23,8 +23,10 @@ if {[info exists ::env(TIMING_SPEF)]} {
 }
 
 source flow/report.tcl
-set name ${stage}_[file rootname [file tail $sdc]]_$corner
+# Reports on other parasitics than the stage's own carry a tag in their names
+set tag [expr {[info exists ::env(TIMING_TAG)] ? "_$::env(TIMING_TAG)" : ""}]
+set name ${stage}${tag}_[file rootname [file tail $sdc]]_$corner
 report_placed_timing $build/${name}_timing.txt
 if {$corner eq "slow" && [file rootname [file tail $sdc]] eq "func"} {
-    report_clock_figures $build/${stage}_clocks.txt
+    report_clock_figures $build/${stage}${tag}_clocks.txt
 }

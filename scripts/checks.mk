@@ -93,5 +93,17 @@ fault-power-grid:
 	$(call expect_failure,power_grid_drop,scripts/power_grid_check --run tests/cases/power_grid_bad $(power_grid_lefs),^power grid FAIL: VSS: drop 2.083 % over 2 %)
 
 .NOTPARALLEL: check-faults
-check-faults: fault-four-state fault-scan-cut fault-scan-swapped fault-lookup-latency fault-power-grid
+check-faults: fault-clock-tree fault-four-state fault-scan-cut fault-scan-swapped fault-lookup-latency fault-power-grid
 	@echo "check-faults: every check failed on its bad input"
+
+# Core clock tree of the final database on sign-off's parasitics at the slow corner: insertion, skew and the macros'
+# lead, then the same check on planted figures, which it must refuse
+.PHONY: clock-tree fault-clock-tree
+clock-tree: $(BUILD)/final.odb
+	@TIMING_STAGE=final TIMING_SDC=constraints/func.sdc TIMING_CORNER=slow TIMING_TAG=signoff \
+	  TIMING_SPEF=$(abspath $(SIGNOFF_RUN))/parasitics/slow_1p08V_125C.spef \
+	  $(PNR) -log $(BUILD)/timing_final_signoff.log flow/timing.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/timing_final_signoff.log; exit 2; }
+	@scripts/clock_tree_check $(BUILD)/final_signoff_clocks.txt
+
+fault-clock-tree:
+	$(call expect_failure,clock_tree_late,scripts/clock_tree_check tests/cases/clock_figures_late.txt,^clock tree FAIL: core_clk insertion)
