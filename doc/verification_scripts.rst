@@ -154,6 +154,21 @@ measurements or enqueues were made, or when the watchdog ends the run at 80 us. 
 on a copy of rtl/ with the patch applied in the build folder. The script also reads the worst figure from the summary
 line and compares it with the limit, and a run without a verdict and a summary line exits with 2.
 
+Core clock tree
+---------------
+
+``make clock-tree`` times the final database in func at the slow corner on the parasitics that the last sign-off run
+extracted (``parasitics/slow_1p08V_125C.spef`` of its output folder), since the layout tool's own extraction counts
+the metal of each input pad's outside pin into the port net, which sign-off leaves out. The flow's clock report then
+gives each clock's insertion (latest arrival at a register), skew and mean arrival, with the link and ring registers
+left out of core_clk, and each macro's lead on the mean core register arrival. ``scripts/clock_tree_check`` holds
+core_clk to 3.5 ns of insertion and 0.7 ns of skew and every macro's lead to 0.8 to 1.2 ns. A missing file, an
+unparsed line or fewer than twelve macros give status 2. ``tests/cases/clock_figures_late.txt`` has 3.72 ns of
+insertion and must fail it (``make fault-clock-tree``).
+
+On the routed design (build of the run record Routed design and whole sign-off runs) the check gave core_clk 3.168 ns
+of insertion and 0.602 ns of skew, and macro leads of 0.803 to 0.963 ns. link_clk's insertion was 2.045 ns.
+
 Supply grid at the power virus
 ------------------------------
 

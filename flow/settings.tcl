@@ -147,3 +147,7 @@ set route_setup_margin 0.05
 # slightly heavier than the repair's
 set route_slew_margin 5
 set route_cap_margin 10
+
+# ECO on the final database, in ns on sign-off's parasitics
+set eco_setup_margin 0.1
+set eco_hold_margin 0.05

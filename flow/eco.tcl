@@ -1,0 +1,40 @@
+# ECO on the final database: the last misses of sign-off, repaired on sign-off's own parasitics, one mode and corner a
+# session, with the changed nets routed again
+
+source flow/settings.tcl
+source flow/load.tcl
+set mode $::env(ECO_MODE)
+set corner $::env(ECO_CORNER)
+set corner_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+foreach lib [set ::${corner}_libs] {
+    read_liberty $lib
+}
+read_db $build/$::env(ECO_FROM).odb
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+read_wire_values
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+remove_fillers
+read_spef $::env(ECO_SPEF)/$corner_name.spef
+
+# Repair
+# Setup in func at the slow corner, hold in shift at the fast one, as the chains' repair after the tree does.
+global_route -start_incremental
+if {$mode eq "shift"} {
+    set_false_path -hold -to [all_outputs]
+    repair_timing -hold -hold_margin $eco_hold_margin
+} else {
+    repair_timing -setup -setup_margin $eco_setup_margin
+}
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $build/eco_${mode}_drc.rpt -verbose 1
+check_antennas -report_file $build/eco_${mode}_antenna.rpt
+
+source flow/report.tcl
+estimate_parasitics -global_routing
+report_placed_timing $build/eco_${mode}_timing.txt
+
+save_stage eco_$mode
