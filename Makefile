@@ -131,18 +131,18 @@ $(eval $(call inputs,final,$(BUILD)/$(FINAL_FROM).odb flow/final.tcl $(FLOW_SCRI
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.inputs
 	$(call stage,final)
 
-# ECO on the final database against the last sign-off run's misses, on its parasitics: setup in func at slow, then
-# hold in shift at fast. The final stage then starts from it (make final FINAL_FROM=eco_shift ECO_RUN=DIR).
+# ECO on the final database against the last sign-off run's misses, on its parasitics: hold in shift at fast, then
+# limits and setup in func at slow. The final stage then starts from it (make final FINAL_FROM=eco_func ECO_RUN=DIR).
 ECO_RUN ?= build/signoff/$(TOP)
 eco_stage = @start=$$(date +%s); ECO_MODE=$(1) ECO_CORNER=$(2) ECO_FROM=$(3) ECO_SPEF=$(abspath $(ECO_RUN))/parasitics \
 	  $(PNR) -log $(BUILD)/eco_$(1).log flow/eco.tcl > /dev/null 2>&1 || { tail -30 $(BUILD)/eco_$(1).log; exit 1; }; \
 	  echo "eco_$(1): $$(( $$(date +%s) - start )) s"
 
-$(BUILD)/eco_func.odb: $(BUILD)/final.odb flow/eco.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS)
-	$(call eco_stage,func,slow,final)
+$(BUILD)/eco_shift.odb: $(BUILD)/final.odb flow/eco.tcl $(FLOW_SCRIPTS) constraints/shift.sdc constraints/common.tcl
+	$(call eco_stage,shift,fast,final)
 
-$(BUILD)/eco_shift.odb: $(BUILD)/eco_func.odb flow/eco.tcl constraints/shift.sdc
-	$(call eco_stage,shift,fast,eco_func)
+$(BUILD)/eco_func.odb: $(BUILD)/eco_shift.odb flow/eco.tcl $(CONSTRAINTS)
+	$(call eco_stage,func,slow,eco_shift)
 
 .PHONY: route final
 route: $(BUILD)/detail_route.odb

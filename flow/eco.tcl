@@ -19,12 +19,14 @@ remove_fillers
 read_spef $::env(ECO_SPEF)/$corner_name.spef
 
 # Repair
-# Setup in func at the slow corner, hold in shift at the fast one, as the chains' repair after the tree does.
+# Hold in shift at the fast corner first, as the chains' repair after the tree does, then slew, load and setup in func
+# at the slow corner, since a hold buffer in front of a macro input can break its slew limit there.
 global_route -start_incremental
 if {$mode eq "shift"} {
     set_false_path -hold -to [all_outputs]
     repair_timing -hold -hold_margin $eco_hold_margin
 } else {
+    repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
     repair_timing -setup -setup_margin $eco_setup_margin
 }
 detailed_placement
