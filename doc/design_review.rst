@@ -46,12 +46,12 @@ The plan was reviewed twice against the requirements by reading it and working c
      - high
      - Macro input hold at the slow corner (A_DIN 1.04 ns) exceeded a flop's clock-to-output, about 0.74 ns short on 584 pins.
      - The twelve macro clock pins are clocked about 1.0 ns ahead of their registers.
-     - open: clock tree and routed timing
+     - make clock-tree on the routed design (macros 0.80 to 0.96 ns ahead) and sign-off's hold at fast (+0.066 ns at the worst macro input), run record Routed design and whole sign-off runs
    * - R8
      - high
      - A falling-edge uplink capture put the port registers past the 0.5 ns bar and broke location-ordered scan chains.
      - Rising-edge capture with hold delay on each uplink input.
-     - open: routed timing and the scan shift simulation
+     - sign-off slack of the routed design in func and bist, scan shift check on the final netlist
    * - R9
      - medium
      - After power-up the uplinks opened onto a table of random contents.
@@ -71,12 +71,12 @@ The plan was reviewed twice against the requirements by reading it and working c
      - medium
      - ulN_ready through a 16 mA pad into 10 pF missed its budget at 3 ns of link insertion.
      - link_clk insertion at most 2.2 ns and IOPadOut30mA on every output.
-     - open: routed timing
+     - make clock-tree (link_clk insertion 2.045 ns) and sign-off slack of the routed design at the pins
    * - R13
      - medium
      - The 32,000 instance estimate left out the clock tree, ties, reset buffering and hold cells.
      - These are counted, and NUM_BEAMS is set from the first placement.
-     - open: first placement record in runs/
+     - run record First placement at full size
    * - R14
      - medium
      - With the bank array flush with the south edge, south uplink pads had a macro behind them.
@@ -86,7 +86,7 @@ The plan was reviewed twice against the requirements by reading it and working c
      - medium
      - The plan had the top metal directions swapped against the technology LEF.
      - TopMetal1 vertical and TopMetal2 horizontal, with TopMetal1 sized for the north-south current.
-     - open: sign-off IR check and the current-density script
+     - sign-off ir and make power-grid, run record Routed design and whole sign-off runs
    * - S1
      - high
      - Beam and bank accepted different grants of the same beam forever, so no grant stood and the matcher hung.

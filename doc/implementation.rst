@@ -638,6 +638,18 @@ All figures here come from the present RTL at 12 beams, with every stage run by 
      - 7 s
    * - Timing of two modes at two corners
      - about 30 s
+   * - Global route with repair
+     - 30 to 50 s
+   * - Detailed route
+     - 50 to 95 s
+   * - Repair on the routes, shift and func
+     - 20 to 40 s each
+   * - Final stage
+     - 8 to 16 s
+   * - GDS with seal ring, metal fill and Activ and GatPoly fill
+     - about 30 s
+   * - Whole sign-off run
+     - about two and a half hours (timing sessions of 40 minutes each, and the decks)
    * - Checks of ``make ci-flow`` (three modes, floorplan and scan)
      - 12 s
    * - ``make scan-shift-flow``
@@ -667,12 +679,12 @@ stitched netlist equal to the RTL, with the scan enables and the scan output mux
 as the RTL has them. The sign-off early run on the placed DEF gives SIGNOFF PARTIAL with lock, sdc, constrained and
 exceptions passing in func, bist and shift.
 
-Not run yet: routing, extraction and every sign-off check after placement. The clock figures and slacks above rest
-on placement wire estimates.
+The clock figures and slacks in the sections before Routing rest on placement wire estimates. The routed design and
+its sign-off runs are recorded in the run record Routed design and whole sign-off runs.
 
 Open points:
 
-- The chain hold repair in shift takes 3,132 delay cells, most of them for the hops from core registers into the
+- The chain hold repair in shift takes about 2,400 delay cells, most of them for the hops from core registers into the
   link and ring registers, which shift clocks 1.3 ns later so that the outputs keep their hold. An order of the
   chains that crosses the domains less often would need fewer.
 - Synthesis still relaxes the dlN_clk clocks by 3.6 ns, because it does not time the forwarded clocks

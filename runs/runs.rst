@@ -56,6 +56,23 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - no detailed route
      - about 1,000 buffers more, 55.5%
 
+   * - Routed design, second build (RTL freeze)
+     - final database, GDS, whole sign-off run 2
+     - -0.033 (sign-off, func and bist at slow)
+     - -0.033
+     - -0.033 ns in shift at fast (sign-off)
+     - none short of tracks; 2,255 over the adjusted capacity
+     - 0 router violations
+     - about 90,000 instances, 55.3%
+   * - ECO on the second build
+     - ECO, final database, GDS, sign-off run 3
+     - RUN3_WNS
+     - RUN3_TNS
+     - RUN3_HOLD
+     - as the second build
+     - RUN3_DRC
+     - 283 hold buffers and one gate resized more
+
 Records
 -------
 
@@ -63,4 +80,5 @@ Records
 - Scan chains and clock trees (2026-12-23-clock-trees.rst)
 - Global routing (2026-12-23-global-route.rst)
 - Global routing with repair (2026-12-23-global-route-2.rst)
+- Routed design and whole sign-off runs (2026-12-23-routed.rst)
 - Mutants of the first passing bench (2026-12-23-mutants.rst)
