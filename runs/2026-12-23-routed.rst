@@ -117,7 +117,8 @@ again with no violation and no antenna fault.
 
 Run 3 took the ECO build through the timing and layout checks that an ECO can move (placement, antenna, equiv,
 electrical, slack, routing and clocks) with ``--only``. Placement, antenna, equiv and slack passed: every setup, hold,
-recovery, removal and pulse width is met in every mode and corner. Electrical failed on one pin, the A_DIN[51] input of
+recovery, removal and pulse width is met in every mode and corner, with setup +0.250 ns at slow and hold +0.099 ns at
+fast as the worst. Electrical failed on one pin, the A_DIN[51] input of
 bank6, whose new hold buffer gives it 0.701 ns of slew at slow against 0.595 ns. The ECO now repairs hold in shift
 first and then slew, load and setup in func at slow, and a fourth build was made that way (``--only slack,electrical``
 as run 4).

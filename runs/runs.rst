@@ -66,11 +66,11 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - about 90,000 instances, 55.3%
    * - ECO on the second build
      - ECO, final database, GDS, sign-off run 3
-     - RUN3_WNS
-     - RUN3_TNS
-     - RUN3_HOLD
+     - +0.250 (sign-off, func and bist at slow)
+     - 0
+     - +0.099 ns at fast (sign-off, every mode)
      - as the second build
-     - RUN3_DRC
+     - 0 router violations; one slew miss (bank6 A_DIN[51])
      - 283 hold buffers and one gate resized more
 
 Records
