@@ -116,7 +116,7 @@ gate resized (setup +0.251 ns), then 283 hold buffers at the fast corner in shif
 again with no violation and no antenna fault.
 
 Run 3 took the ECO build through the timing and layout checks that an ECO can move (placement, antenna, equiv,
-electrical, slack, routing and clocks) with ``--only``. Placement, antenna, equiv and slack passed: every setup, hold,
+electrical, slack, routing and clocks) with ``--only``. Placement, antenna, equiv, routing (the router's checker afresh, with no open or short) and slack passed: every setup, hold,
 recovery, removal and pulse width is met in every mode and corner, with setup +0.250 ns at slow and hold +0.099 ns at
 fast as the worst. Electrical failed on one pin, the A_DIN[51] input of
 bank6, whose new hold buffer gives it 0.701 ns of slew at slow against 0.595 ns. The ECO now repairs hold in shift
