@@ -121,7 +121,10 @@ recovery, removal and pulse width is met in every mode and corner, with setup +0
 fast as the worst. Electrical failed on one pin, the A_DIN[51] input of
 bank6, whose new hold buffer gives it 0.701 ns of slew at slow against 0.595 ns. The ECO now repairs hold in shift
 first and then slew, load and setup in func at slow, and a fourth build was made that way (``--only slack,electrical``
-as run 4).
+as run 4). Run 4's verdict lines had not been printed when the session ended, but its timing files, written by
+sign-off's sessions of every mode and corner, show setup +0.251 ns at slow and hold +0.099 ns at fast as the worst,
+and no slew or load miss on any pin but the 33 output pads' outside pins, which the configuration holds to their
+tables.
 
 Own checks
 ----------
