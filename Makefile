@@ -125,28 +125,49 @@ $(eval $(call inputs,route_repair_func,$(BUILD)/route_repair_shift.odb $(ROUTE_R
 $(BUILD)/route_repair_func.odb: $(BUILD)/route_repair_func.inputs
 	$(call repair_stage,func,route_repair_shift)
 
-FINAL_FROM ?= route_repair_func
+FINAL_FROM ?= $(if $(ECO_BASE),eco_func,route_repair_func)
 export FINAL_FROM
 $(eval $(call inputs,final,$(BUILD)/$(FINAL_FROM).odb flow/final.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS),$(PNR_VERSION) $(FINAL_FROM)))
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.inputs
 	$(call stage,final)
 
-# ECO on the final database against the last sign-off run's misses, on its parasitics: hold in shift at fast, then
-# limits and setup in func at slow. The final stage then starts from it (make final FINAL_FROM=eco_func ECO_RUN=DIR).
-ECO_RUN ?= build/signoff/$(TOP)
-eco_stage = @start=$$(date +%s); ECO_MODE=$(1) ECO_CORNER=$(2) ECO_FROM=$(3) ECO_SPEF=$(abspath $(ECO_RUN))/parasitics \
+# ECO build: a folder of its own (BUILD) that starts from a routed build's final database (ECO_BASE) and sign-off's
+# parasitics of it. Hold in shift at fast, then limits and setup in func at slow; the final stage and the GDS then
+# start from the ECO's database. The netlist and chains that sign-off reads are the routed build's.
+#   make gds BUILD=build/flow_eco ECO_BASE=build/flow
+ifneq ($(ECO_BASE),)
+ECO_RUN := $(BUILD)/eco_signoff
+ECO_SPEF := $(addprefix $(ECO_RUN)/parasitics/,slow_1p08V_125C.spef fast_1p32V_m40C.spef)
+
+$(eval $(call inputs,eco_signoff,$(ECO_BASE)/final.def $(ECO_BASE)/synth.v signoff/$(TOP).toml,$(shell $(SIGNOFF) --version 2>/dev/null | head -1)))
+$(ECO_SPEF) &: $(BUILD)/eco_signoff.inputs
+	@$(SIGNOFF) run signoff/$(TOP).toml --only parasitics -D flow=$(ECO_BASE) -j $(THREADS) --out $(ECO_RUN) \
+	  > $(BUILD)/eco_signoff.log 2>&1 || { tail -20 $(BUILD)/eco_signoff.log; exit 1; }
+	@echo "eco_signoff: parasitics of $(ECO_BASE)"
+
+eco_stage = @start=$$(date +%s); ECO_MODE=$(1) ECO_CORNER=$(2) ECO_FROM=$(abspath $(3)) ECO_SPEF=$(abspath $(ECO_RUN))/parasitics \
 	  $(PNR) -log $(BUILD)/eco_$(1).log flow/eco.tcl > /dev/null 2>&1 || { tail -30 $(BUILD)/eco_$(1).log; exit 1; }; \
 	  echo "eco_$(1): $$(( $$(date +%s) - start )) s"
 
-$(BUILD)/eco_shift.odb: $(BUILD)/final.odb flow/eco.tcl $(FLOW_SCRIPTS) constraints/shift.sdc constraints/common.tcl
-	$(call eco_stage,shift,fast,final)
+$(eval $(call inputs,eco_shift,$(ECO_BASE)/final.odb $(ECO_SPEF) flow/eco.tcl $(FLOW_SCRIPTS) constraints/shift.sdc constraints/common.tcl,$(PNR_VERSION)))
+$(BUILD)/eco_shift.odb: $(BUILD)/eco_shift.inputs
+	@cp $(ECO_BASE)/synth.v $(ECO_BASE)/scan_chains.txt $(BUILD)/
+	$(call eco_stage,shift,fast,$(ECO_BASE)/final.odb)
 
-$(BUILD)/eco_func.odb: $(BUILD)/eco_shift.odb flow/eco.tcl $(CONSTRAINTS)
-	$(call eco_stage,func,slow,eco_shift)
+$(eval $(call inputs,eco_func,$(BUILD)/eco_shift.odb $(ECO_SPEF) flow/eco.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS),$(PNR_VERSION)))
+$(BUILD)/eco_func.odb: $(BUILD)/eco_func.inputs
+	$(call eco_stage,func,slow,$(BUILD)/eco_shift.odb)
 
-.PHONY: route final
+endif
+
+.PHONY: route final eco
 route: $(BUILD)/detail_route.odb
 final: $(BUILD)/final.def
+
+# The signed-off layout: the routed build, then the ECO build from it
+ECO_BUILD ?= build/flow_eco
+eco: $(BUILD)/final.def
+	@$(MAKE) --no-print-directory gds BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD)
 
 # Timing of the final database on its extracted parasitics, a session for each mode and corner
 $(BUILD)/final_%_timing.txt: $(BUILD)/final.odb $(BUILD)/final.spef flow/timing.tcl flow/report.tcl $(CONSTRAINTS) constraints/shift.sdc

@@ -485,7 +485,15 @@ own cuts on the ring, which otherwise gave 294 cut shorts and cut spacing faults
 The last violations are repaired as an ECO on the routed database by ``tools/route_repair.tcl``, one mode a session:
 first the chains' hold in shift at both corners, then setup and the slew and load limits in func at the slow corner,
 each on extracted parasitics with the changed nets routed again and bad rounds taken back. Func is repaired at the
-slow corner alone, because with both corners in one session the forwarded clocks' latency mixes them. The final stage
+slow corner alone, because with both corners in one session the forwarded clocks' latency mixes them.
+
+What sign-off still finds after that is repaired in an ECO build of its own (``make eco``, ``flow/eco.tcl``). It
+starts from the routed build's final database and reads sign-off's parasitics of that layout, since the layout tool's
+own extraction differs on the pad nets (see below). Hold in shift is repaired first at the fast corner, then slew,
+load and setup in func at the slow corner, since a hold buffer in front of a macro input can break its slew limit
+there. The changed nets are routed again each time. The ECO build then goes through the final stage and the GDS like
+the routed build, and it is the layout that sign-off judges. The ECO build repeats exactly on 8 threads: the
+databases, DEF and netlist of two builds from the same inputs are identical. The final stage
 (``flow/final.tcl``) places plain fill cells (no decap cells, which break M1.b), checks placement and antennas, and
 writes the final database, DEF, netlist without fill and the parasitics. The GDS (``make gds``) joins the cell, pad,
 bond pad and SRAM layouts, the kit's seal ring for the die, metal fill to the rules in ``tools/fill.json``, and an

@@ -9,7 +9,7 @@ set corner_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 foreach lib [set ::${corner}_libs] {
     read_liberty $lib
 }
-read_db $build/$::env(ECO_FROM).odb
+read_db $::env(ECO_FROM)
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 read_wire_values
