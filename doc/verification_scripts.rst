@@ -258,10 +258,12 @@ Bad inputs
        value off ring_node's result register
      - status 1 with ring_out unknown, while the same run without the patch shows no unknown ring_out
    * - scan shift
-     - ``scan_example_cut.v``, in which the third flop of chain 2 shifts its own output, as before stitching
+     - ``scan_example_cut.patch``, applied to a copy of scan_example.v in the build folder, which makes the third
+       flop of chain 2 shift its own output, as before stitching
      - status 1, and the one never comes out of chain 2
    * - scan shift
-     - ``scan_example_swapped.v``, in which chains 1 and 3 exchange their tails after the second flop
+     - ``scan_example_swapped.patch``, applied in the same way, which swaps the tails of chains 1 and 3 after the
+       second flop
      - status 1, and the bits of chain 1 differ
    * - lookup latency
      - ``lookup_latency_extra_stage.patch``, applied to a copy of rtl/ in the build folder, which registers
@@ -302,7 +304,7 @@ Results
      - FAIL as required, ring_out unknown from 2,016.1 ns in the first reply of every node
    * - scan shift on scan_example.v
      - PASS, lengths 5, 5, 4 and 5
-   * - scan shift on scan_example_cut.v and scan_example_swapped.v
+   * - scan shift on scan_example.v with scan_example_cut.patch and with scan_example_swapped.patch
      - FAIL as required
    * - scan shift on a trial stitch of a synthesized netlist (16,411 flops, chains of 4,102 and 4,103)
      - PASS in 2 s, and FAIL with one expected length off by one

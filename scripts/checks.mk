@@ -74,12 +74,14 @@ fault-four-state:
 	  --build $(CHECKS_BUILD)/faults/four_state_no_result_reset,$(four_state_fault))
 
 fault-scan-cut: scan-shift-example
-	$(call expect_failure,scan_example_cut,scripts/scan_shift_check --netlist tests/cases/scan_example_cut.v \
-	  --chains tests/cases/scan_example_chains.txt --build $(CHECKS_BUILD)/faults/scan_example_cut,^scan chain 2: .*the walking one never came out)
+	$(call expect_failure,scan_example_cut,scripts/scan_shift_check --netlist tests/cases/scan_example.v \
+	  --patch tests/cases/scan_example_cut.patch --chains tests/cases/scan_example_chains.txt \
+	  --build $(CHECKS_BUILD)/faults/scan_example_cut,^scan chain 2: .*the walking one never came out)
 
 fault-scan-swapped: scan-shift-example
-	$(call expect_failure,scan_example_swapped,scripts/scan_shift_check --netlist tests/cases/scan_example_swapped.v \
-	  --chains tests/cases/scan_example_chains.txt --build $(CHECKS_BUILD)/faults/scan_example_swapped,^scan chain 1: .* bits differ)
+	$(call expect_failure,scan_example_swapped,scripts/scan_shift_check --netlist tests/cases/scan_example.v \
+	  --patch tests/cases/scan_example_swapped.patch --chains tests/cases/scan_example_chains.txt \
+	  --build $(CHECKS_BUILD)/faults/scan_example_swapped,^scan chain 1: .* bits differ)
 
 fault-lookup-latency: lookup-latency
 	$(call expect_failure,lookup_latency_extra_stage,scripts/lookup_latency_check \

@@ -2,33 +2,17 @@
 // Four-state run of the chip from power-up, for the RTL and for a netlist of cell_switch
 module four_state_tb;
 
-    localparam realtime CORE_HIGH    = 4.167;
-    localparam realtime CORE_LOW     = 4.166;
-    localparam realtime LINK_PERIOD  = 10.0;
-    localparam realtime RING_PERIOD  = 40.0;
-    localparam realtime RESET_LENGTH = 640.0;
-    localparam int      CORE_CYCLES  = 2200;
-    localparam int      OPEN_EDGE    = 3;
+    localparam int CORE_CYCLES = 2200;
+    localparam int OPEN_EDGE   = 3;
 
-    logic       core_clk = 1'b0;
-    logic       link_clk = 1'b0;
-    logic       ring_clk = 1'b0;
     logic       core_rst_n = 1'b0;
     logic       link_rst_n = 1'b0;
     logic       ring_rst_n = 1'b0;
-    logic       ring_in = 1'b0;
     logic       test_mode = 1'b0;
     logic       scan_en = 1'b0;
     logic [3:0] ul_data [4];
-    logic [3:0] ul_valid = '0;
-    logic [3:0] ul_sof = '0;
-    logic [3:0] dl_hold = '0;
-    wire        ring_out;
-    wire  [3:0] ul_ready;
-    wire  [3:0] dl_clk;
-    wire  [3:0] dl_data [4];
-    wire  [3:0] dl_valid;
-    wire  [3:0] dl_sof;
+
+    `include "chip_bench.svh"
 
     initial begin
         for (int n = 0; n < 4; n++) begin
@@ -36,61 +20,13 @@ module four_state_tb;
         end
     end
 
-    cell_switch u_chip (
-        .core_clk   (core_clk),
-        .core_rst_n (core_rst_n),
-        .link_clk   (link_clk),
-        .link_rst_n (link_rst_n),
-        .ring_clk   (ring_clk),
-        .ring_rst_n (ring_rst_n),
-        .ring_in    (ring_in),
-        .ring_out   (ring_out),
-        .test_mode  (test_mode),
-        .scan_en    (scan_en),
-        .ul0_data   (ul_data[0]),
-        .ul0_valid  (ul_valid[0]),
-        .ul0_sof    (ul_sof[0]),
-        .ul0_ready  (ul_ready[0]),
-        .ul1_data   (ul_data[1]),
-        .ul1_valid  (ul_valid[1]),
-        .ul1_sof    (ul_sof[1]),
-        .ul1_ready  (ul_ready[1]),
-        .ul2_data   (ul_data[2]),
-        .ul2_valid  (ul_valid[2]),
-        .ul2_sof    (ul_sof[2]),
-        .ul2_ready  (ul_ready[2]),
-        .ul3_data   (ul_data[3]),
-        .ul3_valid  (ul_valid[3]),
-        .ul3_sof    (ul_sof[3]),
-        .ul3_ready  (ul_ready[3]),
-        .dl0_clk    (dl_clk[0]),
-        .dl0_data   (dl_data[0]),
-        .dl0_valid  (dl_valid[0]),
-        .dl0_sof    (dl_sof[0]),
-        .dl0_hold   (dl_hold[0]),
-        .dl1_clk    (dl_clk[1]),
-        .dl1_data   (dl_data[1]),
-        .dl1_valid  (dl_valid[1]),
-        .dl1_sof    (dl_sof[1]),
-        .dl1_hold   (dl_hold[1]),
-        .dl2_clk    (dl_clk[2]),
-        .dl2_data   (dl_data[2]),
-        .dl2_valid  (dl_valid[2]),
-        .dl2_sof    (dl_sof[2]),
-        .dl2_hold   (dl_hold[2]),
-        .dl3_clk    (dl_clk[3]),
-        .dl3_data   (dl_data[3]),
-        .dl3_valid  (dl_valid[3]),
-        .dl3_sof    (dl_sof[3]),
-        .dl3_hold   (dl_hold[3])
-    );
+    cell_switch u_chip (`CHIP_PORTS);
 
     // Seed and clock phases
     int unsigned seed = 1;
     realtime     core_phase;
     realtime     link_phase;
     realtime     ring_phase;
-    logic        released = 1'b0;
     realtime     release_time;
 
     initial begin
@@ -106,44 +42,22 @@ module four_state_tb;
     // Clocks
     initial begin
         #0.001;
-        #(core_phase);
-        forever begin
-            core_clk = 1'b1;
-            #(CORE_HIGH);
-            core_clk = 1'b0;
-            #(CORE_LOW);
-        end
+        drive_clock(core_clk, core_phase, CORE_HIGH, CORE_LOW);
     end
 
     initial begin
         #0.001;
-        #(link_phase);
-        forever begin
-            link_clk = 1'b1;
-            #(LINK_PERIOD / 2);
-            link_clk = 1'b0;
-            #(LINK_PERIOD / 2);
-        end
+        drive_clock(link_clk, link_phase, LINK_PERIOD / 2, LINK_PERIOD / 2);
     end
 
     initial begin
         #0.001;
-        #(ring_phase);
-        forever begin
-            ring_clk = 1'b1;
-            #(RING_PERIOD / 2);
-            ring_clk = 1'b0;
-            #(RING_PERIOD / 2);
-        end
+        drive_clock(ring_clk, ring_phase, RING_PERIOD / 2, RING_PERIOD / 2);
     end
 
     // Resets, all three together from power-up
     initial begin
-        #(RESET_LENGTH);
-        core_rst_n = 1'b1;
-        link_rst_n = 1'b1;
-        ring_rst_n = 1'b1;
-        released = 1'b1;
+        release_resets();
         release_time = $realtime;
     end
 
@@ -232,35 +146,10 @@ module four_state_tb;
         end
     end
 
-    // Ring frames, driven at the falling edge so that the chip samples them in mid-bit
-    logic [50:0] replies [$];
-
-    task automatic send_frame(input logic [3:0] node, input logic [1:0] op, input logic [9:0] address,
-                              input logic [31:0] data);
-        logic [50:0] frame;
-        frame = {1'b1, node, op, address, data, 2'b00};
-        for (int i = 50; i >= 0; i--) begin
-            @(negedge ring_clk);
-            ring_in = frame[i];
-        end
-        @(negedge ring_clk);
-        ring_in = 1'b0;
-    endtask
-
+    // Ring replies
     initial begin
-        logic [50:0] frame;
         wait (ring_open);
-        forever begin
-            @(negedge ring_clk);
-            if (ring_out === 1'b1) begin
-                frame[50] = 1'b1;
-                for (int i = 49; i >= 0; i--) begin
-                    @(negedge ring_clk);
-                    frame[i] = ring_out;
-                end
-                replies.push_back(frame);
-            end
-        end
+        receive_replies();
     end
 
     // The table write lands about 6 us after the reset, well after the control memories are initialized
@@ -280,9 +169,8 @@ module four_state_tb;
         send_frame(4'd10, 2'b00, 10'h000, 32'h0);
     end
 
-    // Uplink cells, each a frame of its own to table entry 5
-    int          nibbles_sent [4];
-    logic [3:0]  ready_seen = '0;
+    // Uplink cells to table entry 5
+    logic [3:0] ready_seen = '0;
 
     always @(posedge link_clk) begin
         for (int n = 0; n < 4; n++) begin
@@ -292,41 +180,13 @@ module four_state_tb;
         end
     end
 
-    task automatic send_cells(input int n, input int cells);
-        logic [511:0] cell_bits;
-        for (int c = 0; c < cells; c++) begin
-            for (int w = 0; w < 16; w++) begin
-                cell_bits[511 - 32 * w -: 32] = $urandom();
-            end
-            cell_bits[511 -: 32] = {5'd0, 11'($urandom()), 16'h0005};
-            for (int k = 0; k < 128; k++) begin
-                @(negedge link_clk);
-                while (ul_ready[n] !== 1'b1) begin
-                    ul_valid[n] = 1'b0;
-                    ul_sof[n] = 1'b0;
-                    @(negedge link_clk);
-                end
-                ul_valid[n] = 1'b1;
-                ul_sof[n] = k == 0;
-                ul_data[n] = cell_bits[511 - 4 * k -: 4];
-                nibbles_sent[n]++;
-            end
-        end
-        @(negedge link_clk);
-        ul_valid[n] = 1'b0;
-        ul_sof[n] = 1'b0;
-    endtask
-
     initial begin
-        for (int n = 0; n < 4; n++) begin
-            nibbles_sent[n] = 0;
-        end
         wait (table_written);
         fork
-            send_cells(0, 3);
-            send_cells(1, 3);
-            send_cells(2, 3);
-            send_cells(3, 3);
+            send_cells(0, 3, 16'h0005);
+            send_cells(1, 3, 16'h0005);
+            send_cells(2, 3, 16'h0005);
+            send_cells(3, 3, 16'h0005);
         join_none
     end
 

@@ -2,124 +2,29 @@
 // Lookup latency of switch_core without contention, from the header's FIFO pop to the assembler's result register
 module lookup_latency_tb;
 
-    localparam realtime CORE_HIGH    = 4.167;
-    localparam realtime CORE_LOW     = 4.166;
-    localparam realtime LINK_PERIOD  = 10.0;
-    localparam realtime RING_PERIOD  = 40.0;
-    localparam realtime RESET_LENGTH = 640.0;
-    localparam realtime WATCHDOG     = 80_000.0;
-    localparam int      CELLS        = 3;
-    localparam int      EXPECTED     = 4 * CELLS;
-    localparam int      ENTRY        = 5;
-    localparam int      MASK         = 'h005;
-    localparam int      LABEL        = 'h155;
+    localparam realtime WATCHDOG = 80_000.0;
+    localparam int      CELLS    = 3;
+    localparam int      EXPECTED = 4 * CELLS;
+    localparam int      ENTRY    = 5;
+    localparam int      MASK     = 'h005;
+    localparam int      LABEL    = 'h155;
 
-    logic       core_clk = 1'b0;
-    logic       link_clk = 1'b0;
-    logic       ring_clk = 1'b0;
     logic       core_rst_n = 1'b0;
     logic       link_rst_n = 1'b0;
     logic       ring_rst_n = 1'b0;
-    logic       ring_in = 1'b0;
+    logic       test_mode = 1'b0;
+    logic       scan_en = 1'b0;
     logic [3:0] ul_data [4] = '{4'h0, 4'h0, 4'h0, 4'h0};
-    logic [3:0] ul_valid = '0;
-    logic [3:0] ul_sof = '0;
-    wire        ring_out;
-    wire  [3:0] ul_ready;
-    wire  [3:0] dl_clk;
-    wire  [3:0] dl_data [4];
-    wire  [3:0] dl_valid;
-    wire  [3:0] dl_sof;
 
-    switch_core dut (
-        .core_clk   (core_clk),
-        .core_rst_n (core_rst_n),
-        .link_clk   (link_clk),
-        .link_rst_n (link_rst_n),
-        .ring_clk   (ring_clk),
-        .ring_rst_n (ring_rst_n),
-        .ring_in    (ring_in),
-        .ring_out   (ring_out),
-        .test_mode  (1'b0),
-        .scan_en    (1'b0),
-        .ul0_data   (ul_data[0]),
-        .ul0_valid  (ul_valid[0]),
-        .ul0_sof    (ul_sof[0]),
-        .ul0_ready  (ul_ready[0]),
-        .ul1_data   (ul_data[1]),
-        .ul1_valid  (ul_valid[1]),
-        .ul1_sof    (ul_sof[1]),
-        .ul1_ready  (ul_ready[1]),
-        .ul2_data   (ul_data[2]),
-        .ul2_valid  (ul_valid[2]),
-        .ul2_sof    (ul_sof[2]),
-        .ul2_ready  (ul_ready[2]),
-        .ul3_data   (ul_data[3]),
-        .ul3_valid  (ul_valid[3]),
-        .ul3_sof    (ul_sof[3]),
-        .ul3_ready  (ul_ready[3]),
-        .dl0_clk    (dl_clk[0]),
-        .dl0_data   (dl_data[0]),
-        .dl0_valid  (dl_valid[0]),
-        .dl0_sof    (dl_sof[0]),
-        .dl0_hold   (1'b0),
-        .dl1_clk    (dl_clk[1]),
-        .dl1_data   (dl_data[1]),
-        .dl1_valid  (dl_valid[1]),
-        .dl1_sof    (dl_sof[1]),
-        .dl1_hold   (1'b0),
-        .dl2_clk    (dl_clk[2]),
-        .dl2_data   (dl_data[2]),
-        .dl2_valid  (dl_valid[2]),
-        .dl2_sof    (dl_sof[2]),
-        .dl2_hold   (1'b0),
-        .dl3_clk    (dl_clk[3]),
-        .dl3_data   (dl_data[3]),
-        .dl3_valid  (dl_valid[3]),
-        .dl3_sof    (dl_sof[3]),
-        .dl3_hold   (1'b0)
-    );
+    `include "chip_bench.svh"
+
+    switch_core dut (`CHIP_PORTS);
 
     // Clocks and resets
-    initial begin
-        #1.3;
-        forever begin
-            core_clk = 1'b1;
-            #(CORE_HIGH);
-            core_clk = 1'b0;
-            #(CORE_LOW);
-        end
-    end
-
-    initial begin
-        #2.9;
-        forever begin
-            link_clk = 1'b1;
-            #(LINK_PERIOD / 2);
-            link_clk = 1'b0;
-            #(LINK_PERIOD / 2);
-        end
-    end
-
-    initial begin
-        #7.1;
-        forever begin
-            ring_clk = 1'b1;
-            #(RING_PERIOD / 2);
-            ring_clk = 1'b0;
-            #(RING_PERIOD / 2);
-        end
-    end
-
-    logic released = 1'b0;
-
-    initial begin
-        #(RESET_LENGTH);
-        core_rst_n = 1'b1;
-        link_rst_n = 1'b1;
-        ring_rst_n = 1'b1;
-        released = 1'b1;
-    end
+    initial drive_clock(core_clk, 1.3, CORE_HIGH, CORE_LOW);
+    initial drive_clock(link_clk, 2.9, LINK_PERIOD / 2, LINK_PERIOD / 2);
+    initial drive_clock(ring_clk, 7.1, RING_PERIOD / 2, RING_PERIOD / 2);
+    initial release_resets();
 
     int limit = 6;
     int failures = 0;
@@ -128,35 +33,10 @@ module lookup_latency_tb;
         void'($value$plusargs("limit=%d", limit));
     end
 
-    // Ring frames, driven at the falling edge so that the chip samples them in mid-bit
-    logic [50:0] replies [$];
-
-    task automatic send_frame(input logic [3:0] node, input logic [1:0] op, input logic [9:0] address,
-                              input logic [31:0] data);
-        logic [50:0] frame;
-        frame = {1'b1, node, op, address, data, 2'b00};
-        for (int i = 50; i >= 0; i--) begin
-            @(negedge ring_clk);
-            ring_in = frame[i];
-        end
-        @(negedge ring_clk);
-        ring_in = 1'b0;
-    endtask
-
+    // Ring replies
     initial begin
-        logic [50:0] frame;
         wait (released);
-        forever begin
-            @(negedge ring_clk);
-            if (ring_out === 1'b1) begin
-                frame[50] = 1'b1;
-                for (int i = 49; i >= 0; i--) begin
-                    @(negedge ring_clk);
-                    frame[i] = ring_out;
-                end
-                replies.push_back(frame);
-            end
-        end
+        receive_replies();
     end
 
     task automatic wait_replies(input int count);
@@ -208,36 +88,12 @@ module lookup_latency_tb;
     int enqueued [4] = '{0, 0, 0, 0};
     int measured [4] = '{0, 0, 0, 0};
 
-    task automatic send_cells(input int n, input int cells);
-        logic [511:0] cell_bits;
-        for (int c = 0; c < cells; c++) begin
-            for (int w = 0; w < 16; w++) begin
-                cell_bits[511 - 32 * w -: 32] = $urandom();
-            end
-            cell_bits[511 -: 32] = {5'd0, 11'($urandom()), 16'(ENTRY)};
-            for (int k = 0; k < 128; k++) begin
-                @(negedge link_clk);
-                while (ul_ready[n] !== 1'b1) begin
-                    ul_valid[n] = 1'b0;
-                    ul_sof[n] = 1'b0;
-                    @(negedge link_clk);
-                end
-                ul_valid[n] = 1'b1;
-                ul_sof[n] = k == 0;
-                ul_data[n] = cell_bits[511 - 4 * k -: 4];
-            end
-        end
-        @(negedge link_clk);
-        ul_valid[n] = 1'b0;
-        ul_sof[n] = 1'b0;
-    endtask
-
     logic sending_done = 1'b0;
 
     initial begin
         wait (configured);
         for (int n = 0; n < 4; n++) begin
-            send_cells(n, CELLS);
+            send_cells(n, CELLS, 16'(ENTRY));
             fork
                 wait (enqueued[n] >= CELLS);
                 #(20 * 128 * LINK_PERIOD);

@@ -6,74 +6,20 @@ module scan_shift_tb;
     localparam int      RANDOM_BITS = 256;
     localparam int      FLUSH_EXTRA = 16;
 
-    logic       core_clk = 1'b0;
+    // Shift mode: resets held off, test_mode and scan_en high, the other clocks still, every other input low
+    logic       core_rst_n = 1'b1;
+    logic       link_rst_n = 1'b1;
+    logic       ring_rst_n = 1'b1;
+    logic       test_mode = 1'b1;
+    logic       scan_en = 1'b1;
     logic [3:0] ul_data [4];
-    wire        ring_out;
-    wire  [3:0] ul_ready;
-    wire  [3:0] dl_clk;
-    wire  [3:0] dl_data [4];
-    wire  [3:0] dl_valid;
-    wire  [3:0] dl_sof;
 
-    // Shift mode: resets held off, the other clocks still, every other input low
-    cell_switch u_chip (
-        .core_clk   (core_clk),
-        .core_rst_n (1'b1),
-        .link_clk   (1'b0),
-        .link_rst_n (1'b1),
-        .ring_clk   (1'b0),
-        .ring_rst_n (1'b1),
-        .ring_in    (1'b0),
-        .ring_out   (ring_out),
-        .test_mode  (1'b1),
-        .scan_en    (1'b1),
-        .ul0_data   (ul_data[0]),
-        .ul0_valid  (1'b0),
-        .ul0_sof    (1'b0),
-        .ul0_ready  (ul_ready[0]),
-        .ul1_data   (ul_data[1]),
-        .ul1_valid  (1'b0),
-        .ul1_sof    (1'b0),
-        .ul1_ready  (ul_ready[1]),
-        .ul2_data   (ul_data[2]),
-        .ul2_valid  (1'b0),
-        .ul2_sof    (1'b0),
-        .ul2_ready  (ul_ready[2]),
-        .ul3_data   (ul_data[3]),
-        .ul3_valid  (1'b0),
-        .ul3_sof    (1'b0),
-        .ul3_ready  (ul_ready[3]),
-        .dl0_clk    (dl_clk[0]),
-        .dl0_data   (dl_data[0]),
-        .dl0_valid  (dl_valid[0]),
-        .dl0_sof    (dl_sof[0]),
-        .dl0_hold   (1'b0),
-        .dl1_clk    (dl_clk[1]),
-        .dl1_data   (dl_data[1]),
-        .dl1_valid  (dl_valid[1]),
-        .dl1_sof    (dl_sof[1]),
-        .dl1_hold   (1'b0),
-        .dl2_clk    (dl_clk[2]),
-        .dl2_data   (dl_data[2]),
-        .dl2_valid  (dl_valid[2]),
-        .dl2_sof    (dl_sof[2]),
-        .dl2_hold   (1'b0),
-        .dl3_clk    (dl_clk[3]),
-        .dl3_data   (dl_data[3]),
-        .dl3_valid  (dl_valid[3]),
-        .dl3_sof    (dl_sof[3]),
-        .dl3_hold   (1'b0)
-    );
+    `include "chip_bench.svh"
+
+    cell_switch u_chip (`CHIP_PORTS);
 
     // Scan clock, rising 20 ns into each 40 ns cycle
-    initial begin
-        forever begin
-            #(PERIOD / 2);
-            core_clk = 1'b1;
-            #(PERIOD / 2);
-            core_clk = 1'b0;
-        end
-    end
+    initial drive_clock(core_clk, PERIOD / 2, PERIOD / 2, PERIOD / 2);
 
     int   expected [4];
     int   measured [4];
