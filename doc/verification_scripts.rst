@@ -169,6 +169,17 @@ insertion and must fail it (``make fault-clock-tree``).
 On the routed design (build of the run record Routed design and whole sign-off runs) the check gave core_clk 3.168 ns
 of insertion and 0.602 ns of skew, and macro leads of 0.803 to 0.963 ns. link_clk's insertion was 2.045 ns.
 
+Scan capture timing
+-------------------
+
+Sign-off does not time scan capture, so ``make capture-timing`` times the final database in the capture mode
+(``constraints/capture.sdc``) at the slow and at the fast corner, each in a session of its own on the parasitics that
+the last sign-off run extracted for that corner. ``scripts/capture_timing_check`` reads the summary table at the head
+of each report and fails on a negative worst slack of any group, setup or hold. A missing report, a table without
+both setup and hold rows or an unparsed line give status 2. ``tests/cases/capture_timing_hold_miss.txt`` is the
+table of the routed layout before the capture repair, with all 256 channel FIFO reads missing hold at fast by up to
+0.404 ns, and must fail it (``make fault-capture-timing``).
+
 Supply grid at the power virus
 ------------------------------
 
@@ -235,6 +246,8 @@ Running the checks
      - the scan shift on the example netlist of tests/cases
    * - ``lookup-latency``
      - the lookup latency of the RTL, against LOOKUP_LIMIT (6 by default)
+   * - ``capture-timing SIGNOFF_RUN=DIR``
+     - the capture mode of the final database on that sign-off run's parasitics at slow and fast
    * - ``power-grid SIGNOFF_RUN=DIR``
      - the supply grid check on a sign-off run folder (``build/signoff/cell_switch`` by default), maps in
        ``build/checks/power_grid/``
@@ -269,7 +282,9 @@ Bad inputs
      - ``lookup_latency_extra_stage.patch``, applied to a copy of rtl/ in the build folder, which registers
        lookup_valid and the result bus once more in conn_lookup
      - status 1 with the worst figure over the limit, while the same check on the RTL passes
-
+   * - capture timing
+     - ``capture_timing_hold_miss.txt``, the fast corner's table of the routed layout before the capture repair
+     - status 1, with core_clk hold at -0.404 ns on 256 endpoints
    * - supply grid
      - ``power_grid_bad/``, a run folder of a 100 um die with one rail and one strap per net, whose current and
        voltage files are a few lines in the sign-off's format

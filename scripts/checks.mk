@@ -95,7 +95,7 @@ fault-power-grid:
 	$(call expect_failure,power_grid_drop,scripts/power_grid_check --run tests/cases/power_grid_bad $(power_grid_lefs),^power grid FAIL: VSS: drop 2.083 % over 2 %)
 
 .NOTPARALLEL: check-faults
-check-faults: fault-clock-tree fault-four-state fault-scan-cut fault-scan-swapped fault-lookup-latency fault-power-grid
+check-faults: fault-clock-tree fault-capture-timing fault-four-state fault-scan-cut fault-scan-swapped fault-lookup-latency fault-power-grid
 	@echo "check-faults: every check failed on its bad input"
 
 # Core clock tree of the final database on sign-off's parasitics at the slow corner: insertion, skew and the macros'
@@ -109,3 +109,18 @@ clock-tree: $(BUILD)/final.odb
 
 fault-clock-tree:
 	$(call expect_failure,clock_tree_late,scripts/clock_tree_check tests/cases/clock_figures_late.txt,^clock tree FAIL: core_clk insertion)
+
+# Scan capture mode of the final database on sign-off's parasitics at both corners, then the same check on a planted
+# hold miss, which it must refuse
+.PHONY: capture-timing fault-capture-timing
+capture-timing: $(BUILD)/final.odb
+	@for corner in slow fast; do \
+	  spef=$(abspath $(SIGNOFF_RUN))/parasitics/$$([ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C).spef; \
+	  TIMING_STAGE=final TIMING_SDC=constraints/capture.sdc TIMING_CORNER=$$corner TIMING_TAG=signoff TIMING_SPEF=$$spef \
+	    $(PNR) -log $(BUILD)/timing_final_signoff_capture_$$corner.log flow/timing.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/timing_final_signoff_capture_$$corner.log; exit 2; }; \
+	done
+	@scripts/capture_timing_check slow=$(BUILD)/final_signoff_capture_slow_timing.txt fast=$(BUILD)/final_signoff_capture_fast_timing.txt
+
+fault-capture-timing:
+	$(call expect_failure,capture_timing_hold_miss,scripts/capture_timing_check fast=tests/cases/capture_timing_hold_miss.txt,^capture timing FAIL: fast core_clk hold)
