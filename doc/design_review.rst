@@ -111,4 +111,5 @@ The plan was reviewed twice against the requirements by reading it and working c
      - medium
      - Scan capture was timed in no mode, so hold between the core tree and the link tree behind its mux went unchecked.
      - A capture timing run with test_mode 1, scan_en 0 and no crossing exceptions.
-     - open: capture mode in the constraints
+     - constraints/capture.sdc, the ECO's capture hold repair and make capture-timing, run record Capture repair and
+       whole sign-off run

@@ -489,9 +489,10 @@ slow corner alone, because with both corners in one session the forwarded clocks
 
 What sign-off still finds after that is repaired in an ECO build of its own (``make eco``, ``flow/eco.tcl``). It
 starts from the routed build's final database and reads sign-off's parasitics of that layout, since the layout tool's
-own extraction differs on the pad nets (see below). Hold in shift is repaired first at the fast corner, then slew,
-load and setup in func at the slow corner, since a hold buffer in front of a macro input can break its slew limit
-there. The changed nets are routed again each time. The ECO build then goes through the final stage and the GDS like
+own extraction differs on the pad nets (see below). Hold in shift is repaired first at the fast corner, then hold
+in scan capture at the fast and then the slow corner, then slew, load and setup in func at the slow corner, since a
+hold buffer in front of a macro input can break its slew limit there. The capture repair puts 1,179 buffers and delay
+cells on the 256 channel FIFO reads (see Constraints) and leaves nothing for the slow corner to do. The changed nets are routed again each time. The ECO build then goes through the final stage and the GDS like
 the routed build, and it is the layout that sign-off judges. The ECO build repeats exactly on 8 threads: the
 databases, DEF and netlist of two builds from the same inputs are identical. The final stage
 (``flow/final.tcl``) places plain fill cells (no decap cells, which break M1.b), checks placement and antennas, and
@@ -507,7 +508,7 @@ Constraints
 -----------
 
 The constraints are written by mode: ``constraints/func.sdc`` and ``constraints/bist.sdc`` for the mission modes,
-``constraints/shift.sdc`` for scan shift, and ``constraints/common.tcl`` for what every mode shares (board drive and
+``constraints/shift.sdc`` for scan shift, ``constraints/capture.sdc`` for scan capture, and ``constraints/common.tcl`` for what every mode shares (board drive and
 load, derates, uncertainty). They name ports and leaf pins only, because sign-off reads the layout flat.
 
 .. list-table::
@@ -547,8 +548,9 @@ clock's own pad, so the tree's insertion counts against the chip. Once the tree 
 Every pad is driven by sg13g2_buf_4 and loaded with 10 pF. Derates are 5% early and late on cells
 and nets, and the uncertainty is 0.25 ns for setup and 0.05 ns for hold on every clock.
 
-test_mode and scan_en are held by case analysis: both at 0 in func and bist, both at 1 in shift. In shift, every clock
-mux selects core_clk, so the one clock is core_clk at 40 ns.
+test_mode and scan_en are held by case analysis: both at 0 in func and bist, both at 1 in shift, and test_mode at 1
+with scan_en at 0 in capture. In shift and capture, every clock mux selects core_clk, so the one clock is core_clk at
+40 ns.
 
 Crossings
 ~~~~~~~~~
@@ -610,9 +612,13 @@ operation (``set_false_path -hold`` to ``*.u_channel.shift_word*/D``). The flow'
 exception for each of its 256 data pins by showing that the flop's scan enable is held at 1 in that mode, and it fails
 on a copy of the shift constraints with scan_en held low (``make test-constraint-check``).
 
-A fourth mode for scan capture (test_mode 1, scan_en 0, core_clk at 40 ns) was tried. The sign-off configuration
-accepts it, but its early run fails, because the locked limits give no clock period, uncertainty, port budget, drive
-or load for that mode; it needs its own entries in the limits first.
+In capture every flop takes its data input, so the paths between the core, link and ring trees are timed as paths of
+one clock, with no crossing exception. The channel FIFO reads are then real hold paths: on the routed layout before
+the capture repair, all 256 of them missed hold, by up to 0.728 ns at slow and 0.404 ns at fast, and nothing else
+failed. The ECO build repairs them (see Routing and the final database), and ``make capture-timing`` times the mode
+on sign-off's parasitics at both corners. Sign-off itself does not time capture: a capture mode in the sign-off
+configuration fails its early run, because the locked limits give no clock period, uncertainty, port budget, drive
+or load for that mode.
 
 What was run
 ------------

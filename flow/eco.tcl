@@ -4,6 +4,7 @@
 source flow/settings.tcl
 source flow/load.tcl
 set mode $::env(ECO_MODE)
+set stage $::env(ECO_STAGE)
 set corner $::env(ECO_CORNER)
 set corner_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 foreach lib [set ::${corner}_libs] {
@@ -19,10 +20,11 @@ remove_fillers
 read_spef $::env(ECO_SPEF)/$corner_name.spef
 
 # Repair
-# Hold in shift at the fast corner first, as the chains' repair after the tree does, then slew, load and setup in func
-# at the slow corner, since a hold buffer in front of a macro input can break its slew limit there.
+# Hold in shift at the fast corner first, as the chains' repair after the tree does, then hold in capture at both
+# corners, then slew, load and setup in func at the slow corner, since a hold buffer in front of a macro input can
+# break its slew limit there.
 global_route -start_incremental
-if {$mode eq "shift"} {
+if {$mode in {shift capture}} {
     set_false_path -hold -to [all_outputs]
     repair_timing -hold -hold_margin $eco_hold_margin
 } else {
@@ -32,11 +34,11 @@ if {$mode eq "shift"} {
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $build/eco_${mode}_drc.rpt -verbose 1
-check_antennas -report_file $build/eco_${mode}_antenna.rpt
+detailed_route -output_drc $build/${stage}_drc.rpt -verbose 1
+check_antennas -report_file $build/${stage}_antenna.rpt
 
 source flow/report.tcl
 estimate_parasitics -global_routing
-report_placed_timing $build/eco_${mode}_timing.txt
+report_placed_timing $build/${stage}_timing.txt
 
-save_stage eco_$mode
+save_stage $stage
