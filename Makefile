@@ -6,6 +6,11 @@ TOP := cell_switch
 # Beam queues of switch_core; empty keeps the RTL's default of 16
 NUM_BEAMS ?=
 BUILD ?= build/flow
+# A target in the ECO build's own folder always comes from the routed build, never from a flow of its own.
+ECO_BUILD ?= build/flow_eco
+ifeq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
+ECO_BASE ?= build/flow
+endif
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -174,7 +179,6 @@ route: $(BUILD)/detail_route.odb
 final: $(BUILD)/final.def
 
 # The signed-off layout: the routed build, then the ECO build from it
-ECO_BUILD ?= build/flow_eco
 eco: $(BUILD)/final.def
 	@$(MAKE) --no-print-directory gds BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD)
 

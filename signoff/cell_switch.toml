@@ -3,9 +3,9 @@
 include = "signoff/cell_switch.limits.toml"
 design = "design.json"
 
-# Build folder of the flow
+# Build folder of the signed-off layout, the ECO build (make eco)
 [vars]
-flow = "build/flow"
+flow = "build/flow_eco"
 
 [files]
 synth = "$flow/synth.v"
