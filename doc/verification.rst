@@ -84,7 +84,7 @@ Runs
      - Node 12 injection with the scrubber off. One bit in a table entry: 5 cells delivered, corrected counter exactly 5, the entry reads back corrected with bit 30. Two bits: 4 cells dropped and counted as uncorrectable, bit 31 on read-back, and cells flow after a rewrite. One bit in descriptor memory 0 and in the reference counts with the scrubber on: cells delivered, corrected counter moves. Two bits in descriptor memory 1 and in the reference counts in mid-traffic: queue memory restart (status bit 2, enables cleared, beam maps kept, initialization again), no copy on a wrong beam, no cell before the uplinks are enabled again, then traffic flows. Then single errors in 16 idle entries, scrubbed at interval 1 while all four uplinks send cells cut after their first word (a lookup about every other cycle): the corrected counter moves by exactly 16, every entry reads back as written without bit 30, and every cut cell is counted as partial. One entry is given a single error twice at interval 32: the two corrections are one pass of 512 steps apart (136.5 us, within 6 us). Last, every node 12 register is read back after a write to each of them in turn: only the register written changes, and the uncorrectable counters still hold their counts.
      - S3
    * - test=reset_link seed=7
-     - Six link resets of 640 ns with every channel held and cells queued: one with uplink 0 one word short of a full cell, one just before a core_clk edge, others at random phases. Ready must fall within 30 ns and no downlink nibble may appear during the reset. Queued cells must all leave afterwards (at most 3 a channel may be lost in the downlink buffers), partial counts only cut cells, status bit 3 is set and clears.
+     - Six link resets of 640 ns with every channel held and cells queued: one with uplink 0 one word short of a full cell, one just before a core_clk edge, others at random phases. Ready must fall within 30 ns and no downlink nibble may appear during the reset. Queued cells must all leave afterwards (at most 3 a channel may be lost in the downlink buffers), partial counts only cut cells, status bit 3 is set and clears. Last, in test mode with all three clock pins driven by one 40 ns clock, a copy for each channel is held behind dlN_hold, core_rst_n and link_rst_n fall together and rise in the same instant, and no nibble may leave afterwards, because every FIFO clear then follows the pads.
      - R2, S2
    * - test=reset_core seed=8 and seed=12
      - Core resets of 640 ns in mid-traffic at random phases, one with the assembler one word short. A table write in the first ring cycle after the reset ends must return status 11 and leave the entry empty, and work after initialization. An identity read in the first ring cycle after a reset must succeed. Registers read their reset values, no cell leaves until the table is written and the uplinks enabled. Ten core resets swept across the cycles of a ring read and a ring write: the read returns the identity or status 11, the write is done whole or not at all and touches no other register.
@@ -144,7 +144,7 @@ These are the runs made in Verilator by the sign-off's bench check against the R
      - 3.8 s
    * - test=reset_link seed=7
      - pass
-     - 780 us
+     - 898 us
      - 2.5 s
    * - test=reset_core seed=8
      - pass (5 of the 10 cut accesses ended well, 5 failed)
@@ -169,12 +169,12 @@ These are the runs made in Verilator by the sign-off's bench check against the R
 
 The twelve runs take 25.5 s together. Seeds 21 and 22 of every run also pass. An earlier state of the RTL also set status bit 3 after a core reset alone, which test=reset_core caught. Before the RTL was ready the bench was brought up against a behavioural model of the pins kept outside the repository, with ten seeded faults (label and beam rewrite, hold delay, order, ready threshold, partial, skip and ECC counters, the table access before initialization, the end of BIST), each of which failed its run. No check of this bench fails on the RTL itself.
 
-The sign-off's coverage check over the twelve runs gives 98.4% of the RTL's lines and 96.5% of its branches. The points left are mostly the test_mode arms of the reset and clock selection (held at 0 in every run), BIST compare failures (the macro models cannot be made to fail from the pins), a few collisions of the scrubber with functional writes, and the ring's busy reply, which no access through the pins can provoke since each result is fetched a whole frame later.
+The sign-off's coverage check over the twelve runs gives 98.5% of the RTL's lines and 97.6% of its branches. The points left are mostly BIST compare failures (the macro models cannot be made to fail from the pins), a few collisions of the scrubber with functional writes, and the ring's busy reply, which no access through the pins can provoke since each result is fetched a whole frame later.
 
 Mutants
 -------
 
-The sign-off's mutant check draws 30 mutants over all modules and 20 in control logic. The bench as it was before the checks above caught 21 of 30 and 15 of 20, on the draw of the RTL before its last change. This bench catches 29 of 30 and 18 of 20 on the draw of the present RTL (bars 26 and 14). A stuck bit in the matcher's choice between two channels for one beam, in the earlier draw only, is still not caught, for the reason given under Not covered. The table lists the mutants that needed the checks above, with the run that catches each, and the reason for each that still survives.
+The sign-off's mutant check draws 30 mutants over all modules and 20 in control logic. The bench as it was before the checks above caught 21 of 30 and 15 of 20, on the draw of the RTL before its last change. This bench catches 30 of 30 and 18 of 20 on the draw of the present RTL (bars 26 and 14). A stuck bit in the matcher's choice between two channels for one beam, in the earlier draw only, is still not caught, for the reason given under Not covered. The table lists the mutants that needed the checks above, with the run that catches each, and the reason for each that still survives.
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +204,7 @@ The sign-off's mutant check draws 30 mutants over all modules and 20 in control 
    * - Two queue heads released at once for one free-list push
      - test=malformed, where one descriptor is missing at the pool fill after the channels ran in step
    * - The test-mode input of the core-side FIFO clear stuck at 1
-     - Survives. It acts only with test_mode at 1, which no run sets, and the read pointer follows the write pointer while the reset is held, so with the clocks running as the interface requires nothing shows at the pins.
+     - test=reset_link, where in test mode the copies held in the channel buffers are not cleared and leave after the resets
    * - An uplink's captured sof never reset
      - Survives. The captured sof is used only together with the captured valid, which is reset, so no pin sequence can show it.
    * - A start word that meets a partial cell, not counted as partial
@@ -213,4 +213,4 @@ The sign-off's mutant check draws 30 mutants over all modules and 20 in control 
 Not covered
 -----------
 
-Gate-level runs were not made here. Scan, the scan clock and capture timing are not a bench matter. The decoder ignoring ready is tried only with a full buffer and with the descriptors short, and an overflow of the uplink FIFO itself is never reached. A link reset is not swept over every cycle of a transfer, only over six phases a run, and the ring resets over ten. NUM_BEAMS other than the default is read from the identity register and used, but only the default 12 was run. test_mode is held at 0 in every run. The share of the copies that each channel takes of a beam that several channels serve is not checked, because the Cell switch interface asks only that each copy leaves on exactly one of them. The core clock is slowed to half its rate in test=reset_ring only. At 40 MHz an uplink at line rate already loses cells, which the interface does not cover, so the run stays at 60 MHz.
+Gate-level runs were not made here. Scan, the scan clock and capture timing are not a bench matter. The decoder ignoring ready is tried only with a full buffer and with the descriptors short, and an overflow of the uplink FIFO itself is never reached. A link reset is not swept over every cycle of a transfer, only over six phases a run, and the ring resets over ten. NUM_BEAMS other than the default is read from the identity register and used, but only the default 12 was run. test_mode is set only in the last part of test=reset_link. The share of the copies that each channel takes of a beam that several channels serve is not checked, because the Cell switch interface asks only that each copy leaves on exactly one of them. The core clock is slowed to half its rate in test=reset_ring only. At 40 MHz an uplink at line rate already loses cells, which the interface does not cover, so the run stays at 60 MHz.

@@ -28,6 +28,7 @@ module cell_switch_tb;
   logic       core_rst_n_drive;
   logic       link_rst_n_drive;
   logic       ring_rst_n_drive;
+  logic       test_mode_drive;
   logic       ring_in_drive;
   logic [3:0] ul_data_drive [4];
   logic       ul_valid_drive [4];
@@ -40,6 +41,7 @@ module cell_switch_tb;
   logic       core_rst_request;
   logic       link_rst_request;
   logic       ring_rst_request;
+  logic       test_mode_request;
   logic       hold_request [4];
   logic [3:0] ul_data_next [4];
   logic       ul_valid_next [4];
@@ -50,7 +52,7 @@ module cell_switch_tb;
   wire        link_rst_n = link_rst_n_drive;
   wire        ring_rst_n = ring_rst_n_drive;
   wire        ring_in = ring_in_drive;
-  wire        test_mode = 1'b0;
+  wire        test_mode = test_mode_drive;
   wire        scan_en = 1'b0;
   wire        ring_out;
   wire [3:0]  ul_data [4];
@@ -171,6 +173,11 @@ module cell_switch_tb;
   real link_phase_ns;
   real ring_phase_ns;
 
+  // In test mode the chip takes every domain from core_clk, so the bench drives link_clk and ring_clk as copies
+  // of it, and its uplink drivers and ring master keep to the edges that the chip uses.
+  bit  clocks_joined;
+  real dl_period_ns;
+
   // uplink drivers
   localparam int READY_CREDIT = 16;
 
@@ -193,6 +200,7 @@ module cell_switch_tb;
   cell_bytes_t rx_data [4];
   int          rx_position [4];
   int          rx_cells [4];
+  int          valid_nibbles [4];
   realtime     rx_start [4];
   realtime     channel_sof_times [4][$];
   bit          downlink_quiet;
@@ -416,6 +424,7 @@ module cell_switch_tb;
           fail($sformatf("dl%0d_valid fell inside a cell at nibble %0d while hold is low", c, rx_position[c]));
         return;
       end
+      valid_nibbles[c]++;
 
       if (downlink_quiet && quiet_reports < 4) begin
         fail($sformatf("dl%0d sends a nibble while no cell may leave", c));
@@ -477,8 +486,9 @@ module cell_switch_tb;
         fail($sformatf("dl%0d data changed %0.3f ns before the rising edge of dl%0d_clk", c, $realtime - dl_change_time[c], c));
         timing_reports++;
       end
-      if (timing_watched() && $realtime - dl_rise_time[c] > 10.001 && dl_rise_time[c] > reset_release_time && timing_reports < 8) begin
-        fail($sformatf("dl%0d_clk rose %0.3f ns after its previous edge, link_clk runs at 10 ns", c, $realtime - dl_rise_time[c]));
+      if (timing_watched() && $realtime - dl_rise_time[c] > dl_period_ns + 0.001 && dl_rise_time[c] > reset_release_time && timing_reports < 8) begin
+        fail($sformatf("dl%0d_clk rose %0.3f ns after its previous edge, its clock runs at %0.1f ns", c, $realtime - dl_rise_time[c],
+                       dl_period_ns));
         timing_reports++;
       end
       dl_rise_time[c] = $realtime;
@@ -497,6 +507,11 @@ module cell_switch_tb;
 
     function automatic void set_ring_reset(bit value);
       ring_rst_request = value;
+      -> pins_event;
+    endfunction
+
+    function automatic void set_test_mode(bit value);
+      test_mode_request = value;
       -> pins_event;
     endfunction
 
@@ -1049,6 +1064,7 @@ module cell_switch_tb;
     core_rst_n_drive = core_rst_request;
     link_rst_n_drive = link_rst_request;
     ring_rst_n_drive = ring_rst_request;
+    test_mode_drive = test_mode_request;
     for (int c = 0; c < 4; c++)
       dl_hold_drive[c] = hold_request[c];
   end
@@ -1070,6 +1086,10 @@ module cell_switch_tb;
     core_rst_request = 0;
     link_rst_request = 0;
     ring_rst_request = 0;
+    test_mode_drive = 0;
+    test_mode_request = 0;
+    clocks_joined = 0;
+    dl_period_ns = 10.0;
     ring_in_drive = 0;
     for (int i = 0; i < 4; i++) begin
       ul_data_drive[i] = 0;
@@ -1116,10 +1136,15 @@ module cell_switch_tb;
     #0.001;
     #(link_phase_ns);
     forever begin
-      link_clk = 1;
-      #5.0;
-      link_clk = 0;
-      #5.0;
+      if (clocks_joined) begin
+        @(core_clk);
+        link_clk = core_clk;
+      end else begin
+        link_clk = 1;
+        #5.0;
+        link_clk = 0;
+        #5.0;
+      end
     end
   end
 
@@ -1127,10 +1152,15 @@ module cell_switch_tb;
     #0.001;
     #(ring_phase_ns);
     forever begin
-      ring_clk = 1;
-      #20.0;
-      ring_clk = 0;
-      #20.0;
+      if (clocks_joined) begin
+        @(core_clk);
+        ring_clk = core_clk;
+      end else begin
+        ring_clk = 1;
+        #20.0;
+        ring_clk = 0;
+        #20.0;
+      end
     end
   end
 
@@ -1172,6 +1202,7 @@ module cell_switch_tb;
     for (int c = 0; c < 4; c++) begin
       rx_position[c] = 0;
       rx_cells[c] = 0;
+      valid_nibbles[c] = 0;
       hold_valid_count[c] = 0;
       hold_low_edges[c] = 0;
     end

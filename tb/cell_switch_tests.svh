@@ -1112,6 +1112,104 @@
       check(!value[3], "link reset status bit does not clear");
       model.allow_skips = 0;
       exact_traffic(8, "after the link resets");
+      test_mode_resets();
+    endtask
+
+    // test_mode changes only while all three resets are held
+    task automatic switch_test_mode(bit value, int high_ps, int low_ps);
+      ring_sender_paused = 1;
+      set_core_reset(0);
+      set_link_reset(0);
+      set_ring_reset(0);
+      forbid_ready_after(30.0);
+      last_counts = new();
+      last_counts_valid = 1;
+      #1.0;
+      ring_flush();
+      downlink_quiet = 1;
+      model.flush_all();
+      #100.0;
+      @(posedge core_clk);
+      core_high_ps = high_ps;
+      core_low_ps = low_ps;
+      set_test_mode(value);
+      clocks_joined = value;
+      dl_period_ns = value ? 40.0 : 10.0;
+      #1000.0;
+    endtask
+
+    // In test mode every reset follows its pad, core_clk runs at the scan rate of 25 MHz and drives every
+    // domain. A copy held in each channel's buffer must be lost when core_rst_n and link_rst_n fall together
+    // and rise in the same instant, and nothing may leave before the table and the uplinks are set again.
+    task automatic test_mode_resets();
+      ring_frame operations[$];
+      ring_frame frame;
+      bit [31:0] value;
+      bit [31:0] identity;
+      int saved_high;
+      int saved_low;
+      int nibbles_before;
+
+      saved_high = core_high_ps;
+      saved_low = core_low_ps;
+      ring_read(NODE_CHIP, 0, identity);
+      switch_test_mode(1, 20000, 20000);
+      @(posedge core_clk);
+      #10.0;
+      set_core_reset(1);
+      set_link_reset(1);
+      set_ring_reset(1);
+      repeat (3)
+        @(posedge ring_clk);
+      ring_sender_paused = 0;
+      ring_read(NODE_CHIP, 0, value);
+      check(value == identity, $sformatf("identity reads %08h in test mode", value));
+      wait_init_done(200);
+
+      // one copy for each channel, held in its buffer
+      set_holds(1);
+      write_entry(110, 32'hF, 110);
+      write_default_maps();
+      enable_uplinks(4'h1);
+      void'(send_cell(0, 110));
+      wait_sent(40);
+      #5000.0;
+      for (int b = 0; b < 4; b++) begin
+        frame = new(NODE_BEAMS, RING_READ, 'h40 + b, 0);
+        operations.push_back(frame);
+      end
+      ring_many(operations);
+      foreach (operations[b])
+        check(operations[b].reply_data == 0, $sformatf("beam %0d still queues %0d descriptors in test mode with its channel held",
+                                                        b, operations[b].reply_data));
+
+      // both pads low, released together with the holds gone
+      set_core_reset(0);
+      set_link_reset(0);
+      forbid_ready_after(30.0);
+      last_counts = new();
+      last_counts_valid = 1;
+      #1.0;
+      downlink_quiet = 1;
+      model.flush_all();
+      #1000.0;
+      set_holds(0);
+      nibbles_before = valid_nibbles[0] + valid_nibbles[1] + valid_nibbles[2] + valid_nibbles[3];
+      @(posedge core_clk);
+      #10.0;
+      set_core_reset(1);
+      set_link_reset(1);
+      #8000.0;
+      check(valid_nibbles[0] + valid_nibbles[1] + valid_nibbles[2] + valid_nibbles[3] == nibbles_before,
+            $sformatf("%0d nibbles left the channels after core_rst_n and link_rst_n in test mode, every held copy must be lost",
+                      valid_nibbles[0] + valid_nibbles[1] + valid_nibbles[2] + valid_nibbles[3] - nibbles_before));
+      ring_read(NODE_CHIP, 1, value);
+      check(value == 0, $sformatf("control reads %08h after the resets in test mode", value));
+
+      // back to operation
+      switch_test_mode(0, saved_high, saved_low);
+      ring_sender_paused = 0;
+      start_chip();
     endtask
 
     // core reset alone: mid-traffic, first-cycle accesses, during ring accesses
