@@ -34,7 +34,7 @@ Downlink receivers
   Each samples on the rising edge of its own dlN_clk and assembles 128 nibbles from sof. A sof inside a cell, a nibble outside a cell, or valid falling inside a cell while hold has been low for more than four link cycles is an error, except in the window of a reset. After dlN_hold rises at most 3 more valid nibbles may arrive. Data, valid and sof must change at least 1.0 ns after a rising edge of dlN_clk and settle 3.5 ns before the next, and dlN_clk must rise every 10 ns. These timing checks pause from a reset pin falling until 200 ns after it rises, because a reset changes the outputs at once.
 
 Ring master
-  Frames of 51 bits leave 5 ns after ring_clk rises, one idle bit apart, and replies are collected from ring_out on the falling edge. The echoed node, operation and address must match the frame sent. A single access is its frame followed by no-operation frames until the node is no longer busy. Batches of accesses are streamed, ordered round robin over the nodes, and each result is taken from the next frame to the same node. A frame can also be sent alone, leaving its result in the node for a later frame. A frame is stopped when ring_rst_n falls, and after ring_rst_n rises the first start bit is placed on the third rising edge, as the interface document requires.
+  Frames of 51 bits leave 5 ns after ring_clk rises, one idle bit apart, and replies are collected from ring_out on the falling edge. The echoed node, operation and address must match the frame sent, and a reply with status 10 or 11 must carry data 0. A single access is its frame followed by no-operation frames until the node is no longer busy. Batches of accesses are streamed, ordered round robin over the nodes, and each result is taken from the next frame to the same node. A frame can also be sent alone, leaving its result in the node for a later frame. A frame is stopped when ring_rst_n falls, and after ring_rst_n rises the first start bit is placed on the third rising edge, as the interface document requires.
 
 Monitors
   ulN_ready must be low while the uplink is disabled, initializing, in BIST or in reset (30 ns after a reset pin falls). No downlink nibble may appear from power-up, or after a core reset, a BIST or a queue memory restart, until the table is written and the uplinks are enabled. Unknown values on ready or valid are errors.
@@ -75,16 +75,16 @@ Runs
      - A limit of 0 (every copy skipped, exact), a beam with limit 3 that no channel serves (exactly three queued, the rest skipped, and exactly the first three leave once it gets a channel), and four uplinks at line rate into one channel with limits 8, 16 and 20. Lengths are read during the overload, and a write clears a skip counter.
      -
    * - test=backpressure seed=4
-     - Random holds. Then the buffer fills while no channel serves any beam, so every accepted cell stays in it: 480 cells at line rate, then single cells. Ready must be high with 492 cells held and low from the 493rd on (fewer than 12 of 504 free), and the 16 nibbles after it falls are all taken. Then the decoder ignores ready: only cells sent after that may be lost, each as a whole cell counted as partial or pool. Last, the descriptor pool fills on beams no channel serves, with cells of NUM_BEAMS copies up to the last one that fits and then cells of one copy: ready must be high while 8 times NUM_BEAMS descriptors or more are free and low from the copy that leaves fewer (descriptor 913 of 1008 at 12 beams), every queue length exact, and cells sent past ready then are dropped whole and counted as pool.
+     - Random holds. Then the buffer fills while no channel serves any beam, so every accepted cell stays in it: 480 cells at line rate, 280 of them to beam 0, then single cells. Ready must be high with 492 cells held and low from the 493rd on (fewer than 12 of 504 free), every queue length must be exact with the buffer full (beam 0 above 256), and the 16 nibbles after ready falls are all taken. Then the decoder ignores ready: only cells sent after that may be lost, each as a whole cell counted as partial or pool, and beam 0 drains on all four channels. Last, the descriptor pool fills on beams no channel serves, with cells of NUM_BEAMS copies up to the last one that fits and then cells of one copy: ready must be high while 8 times NUM_BEAMS descriptors or more are free and low from the copy that leaves fewer (descriptor 913 of 1008 at 12 beams), every queue length exact, and cells sent past ready then are dropped whole and counted as pool. With fewer descriptors free than NUM_BEAMS, each uplink in turn then sends a cell of one copy while the other three send cells to every beam, whose lookups come back while the single cell is still arriving (the scrubber is off meanwhile). Each cell is decided on its own entry, so the single cell must be taken and the three others dropped as pool.
      -
    * - test=malformed seed=5
-     - Per uplink, a sof inside a cell after 1, 8, 63, 88, 120 and 127 nibbles and at random points, short last cells of multi-cell frames, two cut cells in a row, empty masks, and idle cycles inside cells. Every good cell must arrive intact, partial and empty exact. Then the channel maps turned by one, two and three channels, so every beam leaves on every channel, and the four channels released together after a backlog, so they run in step and several queues release their heads in one cycle, all counters exact. A write clears the counter written and no other. Last, the descriptor pool is filled as in test=backpressure, and ready must fall with exactly the descriptor that leaves fewer than 8 times NUM_BEAMS free, so that none was lost.
+     - Per uplink, a sof inside a cell after 1, 8, 63, 88, 120 and 127 nibbles and at random points, short last cells of multi-cell frames, two cut cells in a row, empty masks, and idle cycles inside cells. Every good cell must arrive intact, partial and empty exact. Then the channel maps turned by one, two and three channels, so every beam leaves on every channel, and the four channels released together after a backlog, so they run in step and several queues release their heads in one cycle, all counters exact. A write clears the counter written, and every other uplink and channel counter reads back unchanged. Last, the descriptor pool is filled as in test=backpressure, and ready must fall with exactly the descriptor that leaves fewer than 8 times NUM_BEAMS free, so that none was lost.
      - R1
    * - test=ecc seed=6
-     - Node 12 injection with the scrubber off. One bit in a table entry: 5 cells delivered, corrected counter exactly 5, the entry reads back corrected with bit 30. Two bits: 4 cells dropped and counted as uncorrectable, bit 31 on read-back, and cells flow after a rewrite. One bit in descriptor memory 0 and in the reference counts with the scrubber on: cells delivered, corrected counter moves. Two bits in descriptor memory 1 and in the reference counts in mid-traffic: queue memory restart (status bit 2, enables cleared, beam maps kept, initialization again), no copy on a wrong beam, no cell before the uplinks are enabled again, then traffic flows. Then single errors in 16 idle entries, scrubbed at interval 1 while all four uplinks send cells cut after their first word (a lookup about every other cycle): the corrected counter moves by exactly 16, every entry reads back as written without bit 30, and every cut cell is counted as partial. One entry is given a single error twice at interval 32: the two corrections are one pass of 512 steps apart (136.5 us, within 6 us). Last, every node 12 register is read back after a write to each of them in turn: only the register written changes, and the uncorrectable counters still hold their counts.
+     - Node 12 injection with the scrubber off. One bit in a table entry: 5 cells delivered, corrected counter exactly 5, the entry reads back corrected with bit 30. Two bits: 4 cells dropped and counted as uncorrectable, bit 31 on read-back, and cells flow after a rewrite. One bit in descriptor memory 0 and in the reference counts with the scrubber on: cells delivered, corrected counter moves. Two bits in each descriptor memory and in the reference counts in mid-traffic: queue memory restart (status bit 2, enables cleared, beam maps kept, initialization again), no copy on a wrong beam, no cell before the uplinks are enabled again, then traffic flows. Then single errors in 16 idle entries, scrubbed at interval 1 while all four uplinks send cells cut after their first word (a lookup about every other cycle): the corrected counter moves by exactly 16, every entry reads back as written without bit 30, and every cut cell is counted as partial. Sixteen ring reads of entries that none of these cells uses are taken between their lookups, and each must return its own entry. One entry is given a single error twice at interval 32: the two corrections are one pass of 512 steps apart (136.5 us, within 6 us). Last, every node 12 register is read back after a write to each of them in turn: only the register written changes, and the four uncorrectable counters, each holding a count, still hold them until their own write.
      - S3
    * - test=reset_link seed=7
-     - Six link resets of 640 ns with every channel held and cells queued: one with uplink 0 one word short of a full cell, one just before a core_clk edge, others at random phases. Ready must fall within 30 ns and no downlink nibble may appear during the reset. Queued cells must all leave afterwards (at most 3 a channel may be lost in the downlink buffers), partial counts only cut cells, status bit 3 is set and clears. Last, in test mode with all three clock pins driven by one 40 ns clock, a copy for each channel is held behind dlN_hold, core_rst_n and link_rst_n fall together and rise in the same instant, and no nibble may leave afterwards, because every FIFO clear then follows the pads.
+     - Six link resets of 640 ns with every channel held and cells queued: one with uplink 0 one word short of a full cell, one just before a core_clk edge, others at random phases. Ready must fall within 30 ns and no downlink nibble may appear during the reset. Queued cells must all leave afterwards (at most 3 a channel may be lost in the downlink buffers), partial counts only cut cells, and status bit 3 is set by the resets and clears. It is cleared before them by a write that stays the access held in node 0 until the status is read again. Last, in test mode with all three clock pins driven by one 40 ns clock, a copy for each channel is held behind dlN_hold, core_rst_n and link_rst_n fall together and rise in the same instant, and no nibble may leave afterwards, because every FIFO clear then follows the pads. Then a read of node 4 meets core_rst_n alone, which in test mode leaves its handshake open until the reset ends, so the next frame finds node 4 busy and its reply must carry data 0.
      - R2, S2
    * - test=reset_core seed=8 and seed=12
      - Core resets of 640 ns in mid-traffic at random phases, one with the assembler one word short. A table write in the first ring cycle after the reset ends must return status 11 and leave the entry empty, and work after initialization. An identity read in the first ring cycle after a reset must succeed. Registers read their reset values, no cell leaves until the table is written and the uplinks enabled. Ten core resets swept across the cycles of a ring read and a ring write: the read returns the identity or status 11, the write is done whole or not at all and touches no other register.
@@ -121,60 +121,60 @@ These are the runs made in Verilator by the sign-off's bench check against the R
    * - test=workload seed=1
      - pass, FIGURE cell_interval_cycles 154 (153.61 on every uplink and channel)
      - 331 us
-     - 0.7 s
+     - 0.8 s
    * - test=multicast seed=2
      - pass
      - 425 us
-     - 1.3 s
+     - 1.0 s
    * - test=oversub seed=3
      - pass
      - 499 us
-     - 1.5 s
+     - 1.2 s
    * - test=backpressure seed=4
-     - pass, ready fell with cell 493 of 504 and with descriptor 913 of 1008, 9 cells dropped as pool past ready
-     - 1257 us
-     - 2.8 s
+     - pass, ready fell with cell 493 of 504 and with descriptor 913 of 1008, beam 0 held 301 copies with the buffer full, 9 cells dropped as pool past ready
+     - 1482 us
+     - 4.1 s
    * - test=malformed seed=5
      - pass
-     - 699 us
-     - 2.3 s
+     - 775 us
+     - 1.8 s
    * - test=ecc seed=6
      - pass, 16 single errors scrubbed under lookups in 41.8 us, one entry scrubbed again after 134.6 us (136.5 us expected)
-     - 1974 us
-     - 3.8 s
+     - 2129 us
+     - 6.5 s
    * - test=reset_link seed=7
-     - pass
-     - 898 us
-     - 2.5 s
+     - pass, one busy reply of node 4 across the core reset in test mode
+     - 936 us
+     - 2.1 s
    * - test=reset_core seed=8
      - pass (5 of the 10 cut accesses ended well, 5 failed)
      - 887 us
-     - 1.9 s
+     - 2.2 s
    * - test=reset_ring seed=9
      - pass (2 of the 5 cut table writes done)
      - 1110 us
-     - 2.5 s
+     - 2.8 s
    * - test=bist seed=10
      - pass, BIST takes 95.4 us in idle and 92.8 us in mid-traffic
      - 797 us
-     - 1.7 s
+     - 1.9 s
    * - test=broadcast seed=11
      - pass
      - 580 us
-     - 2.0 s
+     - 2.1 s
    * - test=reset_core seed=12
      - pass
      - 880 us
-     - 2.4 s
+     - 3.0 s
 
-The twelve runs take 25.5 s together. Seeds 21 and 22 of every run also pass. An earlier state of the RTL also set status bit 3 after a core reset alone, which test=reset_core caught. Before the RTL was ready the bench was brought up against a behavioural model of the pins kept outside the repository, with ten seeded faults (label and beam rewrite, hold delay, order, ready threshold, partial, skip and ECC counters, the table access before initialization, the end of BIST), each of which failed its run. No check of this bench fails on the RTL itself.
+The twelve runs take 29.6 s together. Seeds 21 and 22 of every run also pass. An earlier state of the RTL also set status bit 3 after a core reset alone, which test=reset_core caught. Before the RTL was ready the bench was brought up against a behavioural model of the pins kept outside the repository, with ten seeded faults (label and beam rewrite, hold delay, order, ready threshold, partial, skip and ECC counters, the table access before initialization, the end of BIST), each of which failed its run. No check of this bench fails on the RTL itself.
 
-The sign-off's coverage check over the twelve runs gives 98.5% of the RTL's lines and 97.6% of its branches. The points left are mostly BIST compare failures (the macro models cannot be made to fail from the pins), a few collisions of the scrubber with functional writes, and the ring's busy reply, which no access through the pins can provoke since each result is fetched a whole frame later.
+The sign-off's coverage check over the twelve runs gives 98.5% of the RTL's lines and 97.8% of its branches. The points left are mostly BIST compare failures (the macro models cannot be made to fail from the pins) and a few collisions of the scrubber with functional writes.
 
 Mutants
 -------
 
-The sign-off's mutant check draws 30 mutants over all modules and 20 in control logic. The bench as it was before the checks above caught 21 of 30 and 15 of 20, on the draw of the RTL before its last change. This bench catches 30 of 30 and 18 of 20 on the draw of the present RTL (bars 26 and 14). A stuck bit in the matcher's choice between two channels for one beam, in the earlier draw only, is still not caught, for the reason given under Not covered. The table lists the mutants that needed the checks above, with the run that catches each, and the reason for each that still survives.
+The sign-off's mutant check draws 30 mutants over all modules and 20 in control logic. The bench as it was before the checks above caught 21 of 30 and 15 of 20, on the draw of the RTL before its last change. This bench catches 30 of 30 and 18 of 20 on the default draw of the present RTL, and 26 of 30 and 20 of 20 on the draw of seed 3 (bars 26 and 14). A stuck bit in the matcher's choice between two channels for one beam, in the earlier draw only, is still not caught, for the reason given under Not covered. The table lists the mutants that needed the checks above, with the run that catches each, and the reason for each that still survives.
 
 .. list-table::
    :header-rows: 1
@@ -205,10 +205,32 @@ The sign-off's mutant check draws 30 mutants over all modules and 20 in control 
      - test=malformed, where one descriptor is missing at the pool fill after the channels ran in step
    * - The test-mode input of the core-side FIFO clear stuck at 1
      - test=reset_link, where in test mode the copies held in the channel buffers are not cleared and leave after the resets
+   * - Lookup results of uplink 0 taken as the results of ring reads of the table
+     - test=ecc, where a ring read among the lookups returns an uplink's entry
+   * - The clear of descriptor memory 0's uncorrectable counter decoded on address 7
+     - test=ecc, in the write sweep of node 12, once the double error in that memory has given the counter a count
+   * - Uplink 2's partial counter cleared by writes to its other addresses and not by its own
+     - test=malformed, where the partial counter reads 0 after the write to the empty counter
+   * - The write-1-to-clear of the chip status taken in every cycle after the write while node 0 holds it, and not in the access itself
+     - test=reset_link, where status bit 3 reads 0 after the link resets
+   * - Node 4 sending all ones in a busy reply
+     - test=reset_link, where the read across the core reset in test mode gets a busy reply of data 0xFFFFFFFF and status 11
+   * - An assembler that decides its cell on the copy count of the latest lookup, not on its own entry's
+     - test=backpressure, where uplink 3's single cell is dropped as pool
+   * - Bit 8 of beam 0's queue length stuck at 0
+     - test=backpressure, where beam 0 reads 256 short with the buffer full
    * - An uplink's captured sof never reset
      - Survives. The captured sof is used only together with the captured valid, which is reset, so no pin sequence can show it.
    * - A start word that meets a partial cell, not counted as partial
      - Survives. The receiver always puts an abort word between a cut cell and the next start word, and every reset flushes the FIFO, so the assembler never sees a start word on a partial cell.
+   * - Node 9's access done never reset
+     - Survives. The ring node uses done only while it serves an access, and it starts to serve in the cycle that loads done again (done is the request of the cycle before), so the value that done keeps over a reset is never used.
+   * - An assembler's entry error never reset
+     - Survives. It is read only for a cell whose lookup result is known, and that flag is reset and is only set together with a fresh entry error.
+   * - The FIFO clear with link_rst_n stuck at 1, so that no FIFO pointer is ever cleared
+     - Survives. While either side of a FIFO is in reset its writer takes nothing and its reader follows the write pointer, and every clock must run while its reset is held (in test mode core_clk clocks both sides). Every FIFO is therefore empty when the resets end, and the clear only decides where the next words are stored.
+   * - Bit 4 of bank 2's BIST address inverted at the macro
+     - Survives. BIST writes one value into every word and reads every word back through the same inverted address, so it still passes. Functional accesses use the other address pins, and every cell is written whole before it is read.
 
 Not covered
 -----------

@@ -551,6 +551,9 @@ module cell_switch_tb;
                        bits[49:46], bits[45:44], bits[43:34], frame.node, frame.op, frame.address));
       frame.reply_data = bits[33:2];
       frame.reply_status = bits[1:0];
+      if (frame.reply_status == STATUS_BUSY || frame.reply_status == STATUS_FAILED)
+        check(frame.reply_data == 0, $sformatf("ring node %0d replied status %b with data %08h, a busy or failed reply carries 0",
+                                               frame.node, frame.reply_status, frame.reply_data));
       frame.reply_time = ring_reply_start;
       frame.replied = 1;
       ring_latency_cycles = $rtoi((ring_reply_start - frame.sent_time) / 40.0);

@@ -420,6 +420,7 @@
       int ignore_first[4];
       bit [31:0] maps[4];
       counter_snapshot end_counts;
+      counter_snapshot lengths;
       int cuts;
       int dropped;
       int lost;
@@ -446,13 +447,19 @@
       wait_delivered(300, "holds");
 
       // The buffer fills while no channel serves any beam, so every accepted cell stays. Single cells
-      // at the end give the exact level: ready high with 492 cells held, low from the 493rd on.
+      // at the end give the exact level: ready high with 492 cells held, low from the 493rd on. Beam 0
+      // takes 280 of the cells, so its queue length passes 256.
       for (int c = 0; c < 4; c++)
         maps[c] = 0;
       write_maps(maps);
       start_cells = tx_cells[0] + tx_cells[1] + tx_cells[2] + tx_cells[3];
       watch_first_low();
-      traffic_unicast(120);
+      for (int u = 0; u < 4; u++) begin
+        traffic_entries[u] = '{unicast_entry(0)};
+        traffic_left[u] = 70;
+      end
+      wait_sent(300);
+      traffic_unicast(50);
       wait_sent(300);
       for (int held = 481; held <= BUFFER_CELLS - 11; held++) begin
         #3000.0;
@@ -468,6 +475,14 @@
       check(cells_at_first_low - start_cells == BUFFER_CELLS - 11,
             $sformatf("ready fell after %0d cells, expected with cell %0d of %0d", cells_at_first_low - start_cells,
                       BUFFER_CELLS - 11, BUFFER_CELLS));
+
+      // every queue length exact with the buffer full
+      lengths = new();
+      read_counters(lengths, 0, 0, 0, 1, 0);
+      check(model.pending_count(0) > 256, $sformatf("beam 0 holds only %0d copies with the buffer full", model.pending_count(0)));
+      for (int b = 0; b < num_beams; b++)
+        check(lengths.length[b] == model.pending_count(b),
+              $sformatf("beam %0d length %0d with the buffer full, %0d copies queued", b, lengths.length[b], model.pending_count(b)));
 
       // the 16 nibbles after ready fell are taken
       traffic_unicast(2);
@@ -487,12 +502,18 @@
       wait_sent(200);
       for (int u = 0; u < 4; u++)
         honour_ready[u] = 1;
-      write_default_maps();
+
+      // beam 0 drains on all four channels
+      for (int c = 0; c < 4; c++)
+        maps[c] = default_map(c) | 32'd1;
+      write_maps(maps);
       wait_settled(400, "buffer full");
       for (int u = 0; u < 4; u++)
         check(model.cells_lost_before(u, ignore_first[u]) == 0,
               $sformatf("uplink %0d lost %0d cells that were sent while ready was honoured", u, model.cells_lost_before(u, ignore_first[u])));
       check_counters_conserved(start_counts, "buffer full and ready ignored", 0);
+      write_default_maps();
+      model.settle_maps();
       delivered_traffic(8, "after overflow");
 
       // The descriptor reserve: NUM_BEAMS copies a cell on beams that no channel serves. Ready is high
@@ -537,11 +558,62 @@
       check(lost >= dropped && lost <= dropped + cuts,
             $sformatf("%0d cells dropped with the descriptors short, pool and partial counters give %0d", dropped, lost));
       note($sformatf("descriptors short: %0d cells dropped, %0d counted as pool", dropped, pool));
+      decide_on_own_entry(70);
+    endtask
+
+    // With fewer than NUM_BEAMS descriptors free, each uplink in turn sends a cell of one copy while the
+    // other three send cells of the wide entry, whose lookups come back while the single cell is still
+    // arriving. The single cell must be taken on its own copy count and the wide ones dropped as pool.
+    // The scrubber is off meanwhile, so that only these lookups read the table.
+    task automatic decide_on_own_entry(int wide);
+      counter_snapshot start_counts;
+      counter_snapshot end_counts;
+      int used;
+      int free;
+
+      start_counts = new();
+      read_counters(start_counts, 1, 0, 0, 1, 0);
+      used = 0;
+      for (int b = 0; b < num_beams; b++)
+        used += start_counts.length[b];
+      free = POOL_DESCRIPTORS_BESIDE_QUEUES - num_beams - used;
+      check(free >= 4 && free < model.popcount(model.entry_mask(wide)),
+            $sformatf("%0d descriptors free before the single cells, between 4 and %0d needed", free,
+                      model.popcount(model.entry_mask(wide)) - 1));
+      ring_write(NODE_ECC, 9, 64 << 4);
+      for (int u = 0; u < 4; u++)
+        honour_ready[u] = 0;
+      for (int u = 0; u < 4; u++) begin
+        void'(send_cell(u, unicast_entry(u)));
+        for (int v = 0; v < 4; v++)
+          if (v != u)
+            void'(send_cell(v, wide, 0, 40));
+        wait_sent(20);
+        #2000.0;
+      end
+      for (int u = 0; u < 4; u++)
+        honour_ready[u] = 1;
+      ring_write(NODE_ECC, 9, (64 << 4) | 1);
+
+      end_counts = new();
+      read_counters(end_counts, 1, 0, 0, 1, 0);
+      for (int u = 0; u < 4; u++) begin
+        check(delta(end_counts.uplink[u][UPLINK_CELLS], start_counts.uplink[u][UPLINK_CELLS]) == 1,
+              $sformatf("uplink %0d took %0d cells with %0d descriptors free, its single cell expected", u,
+                        delta(end_counts.uplink[u][UPLINK_CELLS], start_counts.uplink[u][UPLINK_CELLS]), free - u));
+        check(delta(end_counts.uplink[u][UPLINK_POOL], start_counts.uplink[u][UPLINK_POOL]) == 3,
+              $sformatf("uplink %0d pool counter moved by %0d, its three wide cells expected", u,
+                        delta(end_counts.uplink[u][UPLINK_POOL], start_counts.uplink[u][UPLINK_POOL])));
+      end
+      for (int b = 0; b < num_beams; b++)
+        check(end_counts.length[b] == start_counts.length[b] + (b < 4 ? 1 : 0),
+              $sformatf("beam %0d length %0d after the single cells, %0d before", b, end_counts.length[b], start_counts.length[b]));
     endtask
 
     // malformed frames: sof inside a cell, short last cells, empty masks
     task automatic test_malformed();
       counter_snapshot start_counts;
+      counter_snapshot cleared;
       bit [31:0] maps[4];
       int positions[$];
       bit [31:0] value;
@@ -629,6 +701,21 @@
       check(value == 0, $sformatf("channel 1 cells counter reads %0d after a write", value));
       ring_read(NODE_UPLINK + 0, UPLINK_CELLS, value);
       check(value == last_counts.uplink[0][UPLINK_CELLS], $sformatf("uplink 0 cells counter reads %0d after another counter was cleared", value));
+
+      // every other uplink and channel counter keeps its count
+      cleared = new();
+      read_counters(cleared, 1, 1, 0, 0, 0);
+      for (int u = 0; u < 4; u++)
+        for (int a = 0; a < 6; a++)
+          if (!((u == 0 && a == UPLINK_PARTIAL) || (u == 2 && a == UPLINK_EMPTY)))
+            check(cleared.uplink[u][a] == last_counts.uplink[u][a],
+                  $sformatf("uplink %0d counter %0d reads %0d after writes to other counters, %0d before", u, a,
+                            cleared.uplink[u][a], last_counts.uplink[u][a]));
+      for (int c = 0; c < 4; c++)
+        if (c != 1)
+          check(cleared.channel[c] == last_counts.channel[c],
+                $sformatf("channel %0d cells counter reads %0d after writes to other counters, %0d before", c,
+                          cleared.channel[c], last_counts.channel[c]));
       last_counts_valid = 0;
 
       for (int c = 0; c < 4; c++)
@@ -786,7 +873,8 @@
               $sformatf("uncorrectable counter of memory %0d moved on a single error", memory));
       end
 
-      // two bits flipped in descriptor memory 1 and in the reference counts: queue memory restart
+      // two bits flipped in each descriptor memory and in the reference counts: queue memory restart
+      queue_restart(1, 6, 20);
       queue_restart(2, 2, 21);
       queue_restart(3, 5, 14);
 
@@ -891,6 +979,19 @@
       wait_corrected(corrected, 16, 400, seen);
       note($sformatf("sixteen single errors scrubbed under lookups in %0.1f us", (seen - started) / 1000.0));
       ring_write(NODE_ECC, 9, 64 << 4);
+
+      // Ring reads of entries that no cut cell uses, taken between their lookups: each returns its own entry
+      // and never a lookup result that comes back while it waits.
+      operations.delete();
+      for (int k = 0; k < 16; k++) begin
+        frame = new(NODE_TABLE, RING_READ, k == 0 ? 95 : k, 0);
+        operations.push_back(frame);
+      end
+      ring_many(operations);
+      foreach (operations[k])
+        check(operations[k].reply_data == 32'(model.table_entry[operations[k].address]),
+              $sformatf("table entry %0d reads %08h among the lookups, written %08h", operations[k].address,
+                        operations[k].reply_data, model.table_entry[operations[k].address]));
       cut_traffic_stop();
       wait_delivered(100, "cells cut after one word");
       check_counters_exact(start_counts, "cells cut after one word");
@@ -1019,6 +1120,14 @@
         may_partial[u] = 0;
       end
       lost_allowance = 0;
+
+      // Status bit 3 is cleared before the resets, so it must be the resets that set it. The second clear
+      // is sent alone and node 0 sees no other frame until the status is read again, so the clear is
+      // still the access held in node 0 while the resets set the bit.
+      ring_write(NODE_CHIP, 2, 32'h8);
+      ring_read(NODE_CHIP, 2, value);
+      check(!value[3], "link reset status bit does not clear before the link resets");
+      ring_post(NODE_CHIP, RING_WRITE, 2, 32'h8);
 
       for (int k = 0; k < iterations; k++) begin
         realtime asserted;
@@ -1149,6 +1258,9 @@
       int saved_high;
       int saved_low;
       int nibbles_before;
+      int busy_replies;
+      ring_frame request;
+      ring_frame fetch;
 
       saved_high = core_high_ps;
       saved_low = core_low_ps;
@@ -1205,6 +1317,38 @@
                       valid_nibbles[0] + valid_nibbles[1] + valid_nibbles[2] + valid_nibbles[3] - nibbles_before));
       ring_read(NODE_CHIP, 1, value);
       check(value == 0, $sformatf("control reads %08h after the resets in test mode", value));
+
+      // In test mode the core side sees the ring running through a core reset, so a read of uplink 3's
+      // cells counter that reaches node 4's core side in the reset stays open until the reset ends. The
+      // frames after it find node 4 busy, and a busy reply must carry data 0 (checked on every reply).
+      request = new(NODE_UPLINK + 3, RING_READ, UPLINK_CELLS, 0);
+      fetch = new(request.node, RING_NOP, 0, 0);
+      ring_tx.push_back(request);
+      ring_tx.push_back(fetch);
+      while (request.sent_time == 0)
+        @(posedge ring_clk);
+      repeat (40)
+        @(posedge ring_clk);
+      #10.0;
+      set_core_reset(0);
+      forbid_ready_after(30.0);
+      last_counts = new();
+      last_counts_valid = 1;
+      #960.0;
+      set_core_reset(1);
+      ring_wait(fetch, 2);
+      busy_replies = 0;
+      while (fetch.reply_status == STATUS_BUSY && busy_replies < 10) begin
+        busy_replies++;
+        fetch = new(request.node, RING_NOP, 0, 0);
+        ring_tx.push_back(fetch);
+        ring_wait(fetch, 1);
+      end
+      check(fetch.reply_status inside {STATUS_OK, STATUS_FAILED} && fetch.reply_data == 0,
+            $sformatf("read of uplink 3's cells counter across a core reset in test mode gave %08h status %b",
+                      fetch.reply_data, fetch.reply_status));
+      note($sformatf("busy replies of node 4 across a core reset in test mode: %0d, then status %b", busy_replies, fetch.reply_status));
+      wait_init_done(200);
 
       // back to operation
       switch_test_mode(0, saved_high, saved_low);
