@@ -72,6 +72,14 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - as the second build
      - 0 router violations; one slew miss (bank6 A_DIN[51])
      - 283 hold buffers and one gate resized more
+   * - ECO build with capture repair (make eco)
+     - ECO, final database, GDS, whole sign-off run 5 (stopped in routing)
+     - +0.034 (sign-off, func and bist at slow)
+     - 0
+     - +0.111 ns at fast (sign-off, every mode); capture +0.077 ns at fast (own check)
+     - as the second build
+     - 0 router violations; clock pin slew 167 ps at typical on 3 pins (sign-off clocks)
+     - about 91,400 instances, 55.6%
 
 Records
 -------
@@ -82,3 +90,4 @@ Records
 - Global routing with repair (2026-12-23-global-route-2.rst)
 - Routed design and whole sign-off runs (2026-12-23-routed.rst)
 - Mutants of the first passing bench (2026-12-23-mutants.rst)
+- Capture repair and whole sign-off run (2026-12-23-capture-eco.rst)
