@@ -137,13 +137,14 @@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BU
 	$(call stage,final)
 
 # ECO build: a folder of its own (BUILD) that starts from a routed build's final database (ECO_BASE) and sign-off's
-# parasitics of it. Hold in shift at fast, hold in capture at fast and slow, then limits and setup in func at slow;
+# parasitics of it. Hold in shift at fast, hold in capture at fast and slow, clock pin slew at typical, then limits
+# and setup in func at slow;
 # the final stage and the GDS then start from the ECO's database. The netlist and chains that sign-off reads are the
 # routed build's.
 #   make gds BUILD=build/flow_eco ECO_BASE=build/flow
 ifneq ($(ECO_BASE),)
 ECO_RUN := $(BUILD)/eco_signoff
-ECO_SPEF := $(addprefix $(ECO_RUN)/parasitics/,slow_1p08V_125C.spef fast_1p32V_m40C.spef)
+ECO_SPEF := $(addprefix $(ECO_RUN)/parasitics/,slow_1p08V_125C.spef typ_1p20V_25C.spef fast_1p32V_m40C.spef)
 
 $(eval $(call inputs,eco_signoff,$(ECO_BASE)/final.def $(ECO_BASE)/synth.v signoff/$(TOP).toml,$(shell $(SIGNOFF) --version 2>/dev/null | head -1)))
 $(ECO_SPEF) &: $(BUILD)/eco_signoff.inputs
@@ -168,9 +169,13 @@ $(eval $(call inputs,eco_capture_slow,$(BUILD)/eco_capture_fast.odb $(ECO_SPEF) 
 $(BUILD)/eco_capture_slow.odb: $(BUILD)/eco_capture_slow.inputs
 	$(call eco_stage,eco_capture_slow,capture,slow,$(BUILD)/eco_capture_fast.odb)
 
-$(eval $(call inputs,eco_func,$(BUILD)/eco_capture_slow.odb $(ECO_SPEF) flow/eco.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS),$(PNR_VERSION)))
+$(eval $(call inputs,eco_clock,$(BUILD)/eco_capture_slow.odb $(ECO_SPEF) flow/eco.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS),$(PNR_VERSION)))
+$(BUILD)/eco_clock.odb: $(BUILD)/eco_clock.inputs
+	$(call eco_stage,eco_clock,clock,typ,$(BUILD)/eco_capture_slow.odb)
+
+$(eval $(call inputs,eco_func,$(BUILD)/eco_clock.odb $(ECO_SPEF) flow/eco.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS),$(PNR_VERSION)))
 $(BUILD)/eco_func.odb: $(BUILD)/eco_func.inputs
-	$(call eco_stage,eco_func,func,slow,$(BUILD)/eco_capture_slow.odb)
+	$(call eco_stage,eco_func,func,slow,$(BUILD)/eco_clock.odb)
 
 endif
 

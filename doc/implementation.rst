@@ -492,7 +492,10 @@ starts from the routed build's final database and reads sign-off's parasitics of
 own extraction differs on the pad nets (see below). Hold in shift is repaired first at the fast corner, then hold
 in scan capture at the fast and then the slow corner, then slew, load and setup in func at the slow corner, since a
 hold buffer in front of a macro input can break its slew limit there. The capture repair puts 1,179 buffers and delay
-cells on the 256 channel FIFO reads (see Constraints) and leaves nothing for the slow corner to do. The changed nets are routed again each time. The ECO build then goes through the final stage and the GDS like
+cells on the 256 channel FIFO reads (see Constraints) and leaves nothing for the slow corner to do. Before func, a
+clock stage at the typical corner gives each leaf of the tree whose far sinks see more than 140 ps of clock slew a
+buffer of their own, placed amid them. Sign-off holds clock pins to 150 ps at typical, and one leaf of the core tree
+reached three read data registers of bank 6 from about 250 um away (167 ps in sign-off run 5). The changed nets are routed again each time. The ECO build then goes through the final stage and the GDS like
 the routed build, and it is the layout that sign-off judges. The ECO build repeats exactly on 8 threads: the
 databases, DEF and netlist of two builds from the same inputs are identical. The final stage
 (``flow/final.tcl``) places plain fill cells (no decap cells, which break M1.b), checks placement and antennas, and

@@ -6,13 +6,13 @@ source flow/load.tcl
 set mode $::env(ECO_MODE)
 set stage $::env(ECO_STAGE)
 set corner $::env(ECO_CORNER)
-set corner_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set corner_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 foreach lib [set ::${corner}_libs] {
     read_liberty $lib
 }
 read_db $::env(ECO_FROM)
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc constraints/[expr {$mode eq "clock" ? "func" : $mode}].sdc
 read_wire_values
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -27,6 +27,23 @@ global_route -start_incremental
 if {$mode in {shift capture}} {
     set_false_path -hold -to [all_outputs]
     repair_timing -hold -hold_margin $eco_hold_margin
+} elseif {$mode eq "clock"} {
+    # A leaf of the tree whose far sinks see too slow an edge gets a buffer of their own, placed amid them.
+    set slow_sinks [dict create]
+    foreach pin [get_pins -of_objects [all_registers] -filter "is_register_clock"] {
+        if {[get_property $pin slew_max] > $eco_clock_slew} {
+            dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+    }
+    dict for {net pins} $slow_sinks {
+        set block [ord::get_db_block]
+        set places [lmap pin $pins { [$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation }]
+        set units [expr {double([$block getDbUnitsPerMicron]) * [llength $places]}]
+        set center [list [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / $units}] \
+            [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / $units}]]
+        puts "clock leaf $net: [llength $pins] sinks over [expr {$eco_clock_slew * 1000}] ps, buffer at $center"
+        insert_buffer -buffer_cell $eco_clock_buffer -load_pins $pins -location $center -buffer_name eco_clock -net_name eco_clock
+    }
 } else {
     repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
     repair_timing -setup -setup_margin $eco_setup_margin

@@ -23,6 +23,11 @@ set fast_libs [list \
     $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
     $sram_views/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
     $sram_views/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
+set typ_libs [list \
+    $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $platform/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+    $sram_views/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+    $sram_views/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib]
 set flow_sdc $::env(FLOW_SDC)
 
 # Floorplan
@@ -151,3 +156,6 @@ set route_cap_margin 10
 # ECO on the final database, in ns on sign-off's parasitics
 set eco_setup_margin 0.1
 set eco_hold_margin 0.05
+# Clock pin slew at the typical corner, where sign-off holds it to 150 ps
+set eco_clock_slew 0.14
+set eco_clock_buffer sg13g2_buf_8
