@@ -98,3 +98,11 @@ Own checks on run 5's files
      - pass, chains of 3,983 to 3,984 flops
    * - Every check on its planted bad input (make check-faults)
      - each fails as it must
+
+After run 5
+-----------
+
+A clock stage was added to the ECO before func (see the implementation document, Routing and the final database). On
+a trial ECO build it put one sg13g2_buf_8 before the three far sinks of that leaf. On the layout tool's own
+extraction at typical, their clock slew fell from 89 ps to below the next worst pin (72 ps, bank 4), and func and
+scan timing at slow and fast did not move. No sign-off run has been made on a build with the clock stage.
