@@ -99,6 +99,13 @@ Own checks on run 5's files
    * - Every check on its planted bad input (make check-faults)
      - each fails as it must
 
+Deck run
+--------
+
+A run of drc and lvs alone (``--only drc,lvs``) on the same GDS was started after run 5 ended. After 70 minutes it
+was still in its own preparation, at 10 GB and growing, with no deck started, when the session ended. DRC and LVS of
+the final GDS are therefore not judged.
+
 After run 5
 -----------
 
