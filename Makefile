@@ -130,7 +130,8 @@ $(eval $(call inputs,route_repair_func,$(BUILD)/route_repair_shift.odb $(ROUTE_R
 $(BUILD)/route_repair_func.odb: $(BUILD)/route_repair_func.inputs
 	$(call repair_stage,func,route_repair_shift)
 
-FINAL_FROM ?= $(if $(ECO_BASE),eco_func,route_repair_func)
+# Set here, not taken from the environment: a make of the ECO build runs inside a make of the routed build.
+FINAL_FROM := $(if $(ECO_BASE),eco_func,route_repair_func)
 export FINAL_FROM
 $(eval $(call inputs,final,$(BUILD)/$(FINAL_FROM).odb flow/final.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS),$(PNR_VERSION) $(FINAL_FROM)))
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.inputs
