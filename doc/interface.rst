@@ -374,6 +374,8 @@ Access rules
 
 Ring accesses to node 10 return status 11 until initialization has ended. Accesses to any node whose core side is in reset return status 11.
 
+In test mode the reset synchronizers are bypassed, and a node's core side then holds an access that reaches it during a core reset until the reset ends. Frames in between find the node busy. The access is then carried out on the cleared registers and returns status 01.
+
 Where several requests meet on one resource, the outcome is as follows.
 
 .. list-table::

@@ -1320,7 +1320,8 @@
 
       // In test mode the core side sees the ring running through a core reset, so a read of uplink 3's
       // cells counter that reaches node 4's core side in the reset stays open until the reset ends. The
-      // frames after it find node 4 busy, and a busy reply must carry data 0 (checked on every reply).
+      // frames after it find node 4 busy, and a busy reply must carry data 0 (checked on every reply). The
+      // read then ends on the cleared counter with status 01.
       request = new(NODE_UPLINK + 3, RING_READ, UPLINK_CELLS, 0);
       fetch = new(request.node, RING_NOP, 0, 0);
       ring_tx.push_back(request);
@@ -1344,7 +1345,7 @@
         ring_tx.push_back(fetch);
         ring_wait(fetch, 1);
       end
-      check(fetch.reply_status inside {STATUS_OK, STATUS_FAILED} && fetch.reply_data == 0,
+      check(fetch.reply_status == STATUS_OK && fetch.reply_data == 0,
             $sformatf("read of uplink 3's cells counter across a core reset in test mode gave %08h status %b",
                       fetch.reply_data, fetch.reply_status));
       note($sformatf("busy replies of node 4 across a core reset in test mode: %0d, then status %b", busy_replies, fetch.reply_status));
