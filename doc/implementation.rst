@@ -493,9 +493,13 @@ own extraction differs on the pad nets (see below). Hold in shift is repaired fi
 in scan capture at the fast and then the slow corner, then slew, load and setup in func at the slow corner, since a
 hold buffer in front of a macro input can break its slew limit there. The capture repair puts 1,179 buffers and delay
 cells on the 256 channel FIFO reads (see Constraints) and leaves nothing for the slow corner to do. Before func, a
-clock stage at the typical corner gives each leaf of the tree whose far sinks see more than 140 ps of clock slew a
-buffer of their own, placed amid them. Sign-off holds clock pins to 150 ps at typical, and one leaf of the core tree
-reached three read data registers of bank 6 from about 250 um away (167 ps in sign-off run 5). The changed nets are routed again each time. The ECO build then goes through the final stage and the GDS like
+clock stage at the typical corner moves the far sinks of any leaf of the tree that sees more than 140 ps of clock slew
+to a new leaf buffer placed amid them. The new buffer copies the nearest leaf buffer whose input net has room under
+the kit's fanout limit of 8 and hangs on that net, so its sinks keep a leaf's insertion delay. Sign-off holds clock
+pins to 150 ps at typical, and one leaf of the core tree reached three read data registers of bank 6 from about 250 um
+away (167 ps in sign-off run 5). A buffer in series in front of them fixed the slew but added about 0.19 ns to their
+insertion, which broke the 0.7 ns skew bound (0.796 ns on sign-off run 6's parasitics). The changed nets are routed
+again each time. The ECO build then goes through the final stage and the GDS like
 the routed build, and it is the layout that sign-off judges. The ECO build repeats exactly on 8 threads: the
 databases, DEF and netlist of two builds from the same inputs are identical. The final stage
 (``flow/final.tcl``) places plain fill cells (no decap cells, which break M1.b), checks placement and antennas, and

@@ -28,22 +28,62 @@ if {$mode in {shift capture}} {
     set_false_path -hold -to [all_outputs]
     repair_timing -hold -hold_margin $eco_hold_margin
 } elseif {$mode eq "clock"} {
-    # A leaf of the tree whose far sinks see too slow an edge gets a buffer of their own, placed amid them.
+    # A leaf of the tree whose far sinks see too slow an edge gives them up to a new leaf buffer placed amid them.
+    # It copies the nearest leaf buffer whose input net has room, and hangs on that net, so the sinks keep a leaf's
+    # insertion. A buffer in series added its delay and broke the skew bound, and one split from the slow leaf's
+    # own input net slowed that net's other leaves.
+    set block [ord::get_db_block]
     set slow_sinks [dict create]
     foreach pin [get_pins -of_objects [all_registers] -filter "is_register_clock"] {
         if {[get_property $pin slew_max] > $eco_clock_slew} {
             dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
         }
     }
-    dict for {net pins} $slow_sinks {
-        set block [ord::get_db_block]
-        set places [lmap pin $pins { [$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation }]
-        set units [expr {double([$block getDbUnitsPerMicron]) * [llength $places]}]
-        set center [list [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / $units}] \
-            [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / $units}]]
-        puts "clock leaf $net: [llength $pins] sinks over [expr {$eco_clock_slew * 1000}] ps, buffer at $center"
-        insert_buffer -buffer_cell $eco_clock_buffer -load_pins $pins -location $center -buffer_name eco_clock -net_name eco_clock
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf_leaf_* [$inst getName]]} {
+            lappend leaves $inst
+        }
     }
+    set split 0
+    dict for {net pins} $slow_sinks {
+        set sinks [lmap pin $pins {
+            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            $inst findITerm [get_property $pin lib_pin_name]
+        }]
+        set places [lmap sink $sinks { [$sink getInst] getLocation }]
+        set x [expr {round([tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / double([llength $sinks]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / double([llength $sinks]))}]
+
+        # Nearest leaf with room on its input net (driver and loads)
+        set nearest ""
+        foreach leaf $leaves {
+            set trunk [[$leaf findITerm A] getNet]
+            if {[llength [$trunk getITerms]] > $eco_clock_fanout} continue
+            lassign [$leaf getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $leaf
+                set nearest_distance $distance
+            }
+        }
+        set trunk [[$nearest findITerm A] getNet]
+        set units [$block getDbUnitsPerMicron]
+        puts "clock leaf $net: [llength $sinks] sinks over [expr {$eco_clock_slew * 1000}] ps to a copy of [$nearest getName] on [$trunk getName] at [expr {double($x) / $units}] [expr {double($y) / $units}]"
+
+        set buffer [odb::dbInst_create $block [$nearest getMaster] eco_clock_[incr split]]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set branch [odb::dbNet_create $block eco_clock_net_$split]
+        $branch setSigType CLOCK
+        [$buffer findITerm A] connect $trunk
+        [$buffer findITerm X] connect $branch
+        foreach sink $sinks {
+            $sink disconnect
+            $sink connect $branch
+        }
+    }
+    global_connect
 } else {
     repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
     repair_timing -setup -setup_margin $eco_setup_margin

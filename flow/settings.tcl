@@ -158,4 +158,5 @@ set eco_setup_margin 0.1
 set eco_hold_margin 0.05
 # Clock pin slew at the typical corner, where sign-off holds it to 150 ps
 set eco_clock_slew 0.14
-set eco_clock_buffer sg13g2_buf_8
+# The kit's fanout limit, which binds the tree too
+set eco_clock_fanout 8
