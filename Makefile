@@ -11,6 +11,11 @@ ECO_BUILD ?= build/flow_eco
 ifeq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
 ECO_BASE ?= build/flow
 endif
+ifeq ($(ECO_BASE),)
+ifneq ($(wildcard $(BUILD)/eco_shift.inputs),)
+$(error $(BUILD) is an ECO build: give ECO_BASE, the routed build that it starts from)
+endif
+endif
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
