@@ -80,6 +80,22 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - as the second build
      - 0 router violations; clock pin slew 167 ps at typical on 3 pins (sign-off clocks)
      - about 91,400 instances, 55.6%
+   * - ECO build with a clock buffer in series (commit 843a0b7)
+     - ECO, final database, GDS, whole sign-off run 6 (stopped in LVS)
+     - +0.034 (sign-off, func and bist at slow)
+     - 0
+     - +0.111 ns at fast (sign-off, every mode)
+     - as the second build
+     - 0 (sign-off routing); clock pin slew met, core clock skew 0.796 ns over 0.7 (own check)
+     - about 91,400 instances, 55.6%
+   * - ECO build with the leaf copy (commit b590a75)
+     - ECO, final database, GDS, sign-off runs 7 and 8 (some checks)
+     - +0.034 (sign-off, func and bist at slow)
+     - 0
+     - +0.111 ns at fast (sign-off, every mode)
+     - as the second build
+     - routing not judged on this build; core clock skew 0.577 ns (own check)
+     - about 91,400 instances, 55.6%
 
 Records
 -------
@@ -91,3 +107,4 @@ Records
 - Routed design and whole sign-off runs (2026-12-23-routed.rst)
 - Mutants of the first passing bench (2026-12-23-mutants.rst)
 - Capture repair and whole sign-off run (2026-12-23-capture-eco.rst)
+- Clock stage and whole sign-off run 6 (2026-12-23-signoff-run6.rst)
