@@ -25,6 +25,10 @@ from_ns = "bist_start_ns"
 to_ns = "bist_end_ns"
 corner = "slow_1p08V_125C"
 
+# Decks: the kit's main DRC rules, without the extra ones, as a release of over 10,000 cells runs them
+[decks]
+extra_rules = false
+
 # Modes
 [[mode]]
 name = "func"
