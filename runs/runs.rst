@@ -89,12 +89,12 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0 (sign-off routing); clock pin slew met, core clock skew 0.796 ns over 0.7 (own check)
      - about 91,400 instances, 55.6%
    * - ECO build with the leaf copy (commit b590a75)
-     - ECO, final database, GDS, sign-off runs 7 and 8 (some checks)
+     - ECO, final database, GDS, sign-off runs 7 to 13 (some checks; no decks report)
      - +0.034 (sign-off, func and bist at slow)
      - 0
      - +0.111 ns at fast (sign-off, every mode)
      - as the second build
-     - routing not judged on this build; core clock skew 0.577 ns (own check)
+     - 0 (sign-off routing, run 10); core clock skew 0.577 ns (own check)
      - about 91,400 instances, 55.6%
 
 Records
@@ -108,3 +108,4 @@ Records
 - Mutants of the first passing bench (2026-12-23-mutants.rst)
 - Capture repair and whole sign-off run (2026-12-23-capture-eco.rst)
 - Clock stage and whole sign-off run 6 (2026-12-23-signoff-run6.rst)
+- Sign-off in parts on the committed layout (2026-12-24-signoff-parts.rst)

@@ -1,0 +1,66 @@
+Sign-off in parts on the committed layout
+=========================================
+
+The ECO build was made again from the committed files, and the checks that no run had judged on it were run by the
+sign-off command (version 1.6d) in parts, each with its own output folder, since no whole run ends on this machine
+(run record Clock stage and whole sign-off run 6). The picture ``signoff_parts.png`` (north up, supply nets hidden)
+shows that layout.
+
+Build
+-----
+
+``make eco THREADS=8`` redid every stage of the routed build and the ECO stages, since the flow settings had changed,
+in about 10 minutes. Sign-off's parasitics of the routed build were not redone: its DEF came out byte for byte the
+same. The final DEF and netlist are byte for byte those of the build that runs 7 and 8 judged.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+     - Result
+   * - 9
+     - gatesim
+     - pass, 24 of 24: the bench's twelve runs on the synthesized and the final netlist, from three random starts and
+       from all ones
+   * - 9
+     - mutants
+     - pass: 30 of 30 and 18 of 20 in control logic (90%); survivors 94 (``capture_sof`` never reset, uplink 2) and
+       99 (``cell_partial`` stuck at 0 in ``drop_partial``, assembler 3)
+   * - 9
+     - rtl
+     - pass, 7 of 8; the one fail is the pending row, under which nothing failed. 29 of 29 outputs, 14,698 of 14,879
+       register next states, every register's clock, edge and reset, and 2,896 of 2,896 macro inputs proved equal to
+       the RTL; the other 181 next states gave no difference in 64 random runs of 20,000 cycles
+   * - 9
+     - goals, faults
+     - goals could not run without the bench in the same run (run 11); faults not applicable, none listed
+   * - 10
+     - routing, antenna
+     - pass: 0 router violations, 0 of 91,871 signal nets open, 0 shorts, no wire above TopMetal2; 6.30 m of wire and
+       750,620 vias. Antenna: no violation
+   * - 11
+     - bench, mutants, goals
+     - pass: bench_cell_interval_cycles 154 against at most 154
+   * - 12
+     - drc, lvs
+     - not ended: see below
+   * - 13
+     - drc
+     - not ended: see below
+
+Decks
+-----
+
+Run 12 spent 2 hours 37 minutes in sign-off's comparison of the GDS with the database, in one process that peaked at
+16 GB and then held 6 GB. Its LVS step then grew that process from 6 GB to 30 GB in ten minutes, with no deck or
+extraction started (its lvs folder stayed empty). Run 13, a DRC run started 25 minutes before that step, was still
+in its own comparison at 3.4 GB. Within the next minute the machine had 2 GB left, and the project's memory watch
+ended both runs before the kernel would.
+
+Whole run 6 was ended the same way 8 minutes into LVS, at 49 GB. LVS in this version of the command therefore needs
+more than about 40 GB on this layout, whose top holds 1.1 million instances (cells and vias), 0.95 million shapes and
+a fill cell of 0.66 million shapes.
