@@ -225,6 +225,23 @@ finally a FAIL line for each violation or one PASS line. With ``--maps DIR`` it 
 runs from 0 to the drop limit and the density map from 0 to the density limit, each over all layers. Tiles above the
 limit are magenta, and dark grey tiles hold no pin or segment. A run on the whole chip takes about 70 s.
 
+Layout against netlist by the kit's deck
+----------------------------------------
+
+Sign-off's LVS step cannot run on this layout within the machine's memory (signoff/pending), so ``make kit-lvs`` runs
+the kit's own KLayout LVS deck in deep mode on the final GDS of a build. ``flow/lvs_netlist.tcl`` writes the final
+database as a CDL netlist with the fill cells, taking each cell's port order from the netlists that the deck then
+reads: the kit's standard cells, its pad cells' SPICE view (the deck cannot read the resistors of their CDL view),
+the two SRAMs and ``flow/bondpad_70x70.cdl``, a bond pad of one terminal and no device. ``scripts/kit_lvs_check``
+joins these into one netlist, leaving out a subcircuit that an earlier file already defines (the two SRAMs share
+cells), runs the deck and reads its verdict from the deck's log. A match gives status 0, a mismatch status 1, and a
+missing file, a crash or a log without a verdict status 2.
+
+The deck compares devices, their connections and the labelled top-level ports. Unlike sign-off, it does not first
+hold the GDS to the database. ``tests/cases/kit_lvs_inverter.cdl`` describes the kit's inverter
+sg13g2_inv_1, and must pass against the kit's cell layout; ``kit_lvs_inverter_swapped.cdl`` swaps the gate and drain
+of its n-channel transistor, and must fail (``make fault-kit-lvs``).
+
 Running the checks
 ------------------
 
@@ -251,6 +268,9 @@ Running the checks
    * - ``power-grid SIGNOFF_RUN=DIR``
      - the supply grid check on a sign-off run folder (``build/signoff/cell_switch`` by default), maps in
        ``build/checks/power_grid/``
+   * - ``kit-lvs BUILD=DIR``
+     - the kit's LVS deck on that build's final GDS and database (after ``make gds`` or ``make eco``), results in
+       ``DIR/kit_lvs/``
    * - ``check-faults``
      - every check on its bad input, passing only when each of them fails there for the planted reason
 
@@ -290,6 +310,10 @@ Bad inputs
        voltage files are a few lines in the sign-off's format
      - status 1, with one VDD Metal1 segment at 85% of the LEF limit and a VSS drop of 2.08%, both at 1.25 times the
        load
+   * - kit LVS
+     - ``kit_lvs_inverter_swapped.cdl``, the kit's inverter with its n-channel gate and drain swapped, against the
+       kit's layout of that cell
+     - status 1, the netlists do not match, while ``kit_lvs_inverter.cdl`` matches
 
 ``scan_example.v`` is the good input. It holds four chains of sg13g2_sdfrbp_1 (5, 5, 4 and 5 flops) between the
 chip's scan pads, on the link clock multiplexer and through the scan output multiplexers, and

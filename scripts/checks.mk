@@ -94,8 +94,30 @@ fault-power-grid:
 	  --maps $(CHECKS_BUILD)/faults/power_grid_bad,^power grid FAIL: VDD Metal1: 1 of 2 segments over 70 %)
 	$(call expect_failure,power_grid_drop,scripts/power_grid_check --run tests/cases/power_grid_bad $(power_grid_lefs),^power grid FAIL: VSS: drop 2.083 % over 2 %)
 
+# Layout against netlist by the kit's KLayout deck, on the final GDS of a build (after make gds or make eco). The pads
+# take the port order of the kit's SPICE view, whose CDL view the deck cannot read.
+KIT_LVS_NETLISTS := $(PLATFORM_DIR)/cdl/sg13g2_stdcell.cdl $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/spice/sg13g2_io.spi \
+  $(SRAM_DIR)/cdl/RM_IHPSG13_1P_512x64_c2_bm_bist.cdl $(SRAM_DIR)/cdl/RM_IHPSG13_1P_512x32_c2_bm_bist.cdl \
+  flow/bondpad_70x70.cdl
+KIT_LVS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+
+.PHONY: kit-lvs fault-kit-lvs
+kit-lvs:
+	@LVS_MASTERS="$(KIT_LVS_NETLISTS)" $(PNR) -log $(BUILD)/lvs_netlist.log flow/lvs_netlist.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(BUILD)/lvs_netlist.log; exit 2; }
+	@scripts/kit_lvs_check --layout $(BUILD)/$(TOP).gds --top $(TOP) --netlist $(BUILD)/final.cdl \
+	  $(addprefix --netlist ,$(KIT_LVS_NETLISTS)) --run $(BUILD)/kit_lvs
+
+# The kit's inverter against its own netlist, then against one with a transistor's gate and drain swapped
+fault-kit-lvs:
+	@scripts/kit_lvs_check --layout $(KIT_LVS_CELLS) --top sg13g2_inv_1 --netlist tests/cases/kit_lvs_inverter.cdl \
+	  --run $(CHECKS_BUILD)/kit_lvs_inverter
+	$(call expect_failure,kit_lvs_inverter_swapped,scripts/kit_lvs_check --layout $(KIT_LVS_CELLS) --top sg13g2_inv_1 \
+	  --netlist tests/cases/kit_lvs_inverter_swapped.cdl --run $(CHECKS_BUILD)/faults/kit_lvs_inverter_swapped,^kit lvs FAIL: sg13g2_inv_1 does not match)
+
 .NOTPARALLEL: check-faults
-check-faults: fault-clock-tree fault-capture-timing fault-four-state fault-scan-cut fault-scan-swapped fault-lookup-latency fault-power-grid
+check-faults: fault-clock-tree fault-capture-timing fault-four-state fault-scan-cut fault-scan-swapped fault-lookup-latency fault-power-grid \
+  fault-kit-lvs
 	@echo "check-faults: every check failed on its bad input"
 
 # Core clock tree of the final database on sign-off's parasitics at the slow corner: insertion, skew and the macros'

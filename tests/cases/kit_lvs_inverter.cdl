@@ -1,0 +1,5 @@
+* An inverter as the kit's sg13g2_inv_1 draws it
+.SUBCKT sg13g2_inv_1 Y A VDD VSS
+Mpull_down Y A VSS VSS sg13_lv_nmos w=0.74u l=0.13u
+Mpull_up Y A VDD VDD sg13_lv_pmos w=1.12u l=0.13u
+.ENDS
