@@ -51,6 +51,12 @@ Runs
    * - 13
      - drc
      - not ended: see below
+   * - 14
+     - drc, with the kit's main rules only (as a release of over 10,000 cells runs them)
+     - not ended at this record's commit
+   * - 15
+     - lvs
+     - stopped in its comparison of the GDS with the database, to leave run 14 and the kit's LVS deck the memory
 
 Decks
 -----
@@ -64,3 +70,15 @@ ended both runs before the kernel would.
 Whole run 6 was ended the same way 8 minutes into LVS, at 49 GB. LVS in this version of the command therefore needs
 more than about 40 GB on this layout, whose top holds 1.1 million instances (cells and vias), 0.95 million shapes and
 a fill cell of 0.66 million shapes.
+
+Runs 14 and 15 were started together once run 12 had ended.
+
+Kit LVS deck
+------------
+
+Since sign-off's LVS step cannot run here, ``make kit-lvs`` runs the kit's own KLayout LVS deck in deep mode on the
+final GDS (verification scripts document, Layout against netlist by the kit's deck). A first try took the pads' port
+order from their CDL view and their devices from the SPICE view, whose port orders differ, and was stopped; the
+netlist now takes both from the SPICE view. On the committed layout the deck counts 1.6 billion polygons flat, and
+its layer derivations alone took over 75 minutes, in about 3 GB. The run had not ended at this record's commit.
+
