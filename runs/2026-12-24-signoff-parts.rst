@@ -53,7 +53,9 @@ Runs
      - not ended: see below
    * - 14
      - drc, with the kit's main rules only (as a release of over 10,000 cells runs them)
-     - not ended at this record's commit
+     - no verdict at this record's commit: the comparison of the GDS with the database ended after about 2 hours 50
+       minutes, and the front-end, well and back-end decks ended with 31 markers of TM2.bR (below); the density deck
+       was still running
    * - 15
      - lvs
      - stopped in its comparison of the GDS with the database, to leave run 14 and the kit's LVS deck the memory
@@ -73,6 +75,30 @@ a fill cell of 0.66 million shapes.
 
 Runs 14 and 15 were started together once run 12 had ended.
 
+Run 14's deck reports, read before sign-off's verdict:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Markers
+   * - front end (Activ, poly, contacts, latch-up and more)
+     - 0, in 821 s
+   * - wells
+     - 0, in 922 s
+   * - back end (metals and vias)
+     - 1,076 in 1,096 s: 1,045 of Pad.fR, the kit's bond pad against its I/O cell, which sign-off notes and does not
+       count, and 31 of TM2.bR
+   * - density
+     - not ended after 40 minutes
+
+TM2.bR is a recommended rule, which sign-off runs: TopMetal2 lines must stand 5 um apart where one of them is wider
+than 5 um and they run side by side for more than 50 um. The 31 markers lie between signal wires on TopMetal2 and the
+wide TopMetal2 supply stripes of the core, 2.22 to 4.22 um apart over parallel runs of 52 to 1,783 um. The
+technology LEF that the router reads has no such rule, so its checker and sign-off's routing check pass them. The
+cure is to keep signal wires on TopMetal2 off the stripes' neighbourhood (or off TopMetal2, which carries 44.5 mm of
+the 6.30 m of signal wire) and to route again, judged first at global route.
+
 Kit LVS deck
 ------------
 
@@ -80,5 +106,6 @@ Since sign-off's LVS step cannot run here, ``make kit-lvs`` runs the kit's own K
 final GDS (verification scripts document, Layout against netlist by the kit's deck). A first try took the pads' port
 order from their CDL view and their devices from the SPICE view, whose port orders differ, and was stopped; the
 netlist now takes both from the SPICE view. On the committed layout the deck counts 1.6 billion polygons flat, and
-its layer derivations alone took over 75 minutes, in about 3 GB. The run had not ended at this record's commit.
+its layer derivations took about 2.5 hours and its device extraction had begun, in about 3 GB, when this record was
+committed; it had given no verdict.
 

@@ -94,7 +94,8 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - +0.111 ns at fast (sign-off, every mode)
      - as the second build
-     - 0 (sign-off routing, run 10); core clock skew 0.577 ns (own check)
+     - 0 (sign-off routing, run 10); 31 TM2.bR markers in the kit's back-end deck (run 14, no verdict yet); core
+       clock skew 0.577 ns (own check)
      - about 91,400 instances, 55.6%
 
 Records
