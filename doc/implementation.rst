@@ -178,8 +178,10 @@ which the channel's wires leave.
 Routing layers
 ~~~~~~~~~~~~~~
 
-The layer stack in use is Metal1 to TopMetal2. Signals route on Metal2 to TopMetal2; Metal1 holds the cell pins and the
-rails. The tracks follow the cells' grid (0.48 um in x, 0.42 um in y on Metal1 to Metal5).
+The layer stack in use is Metal1 to TopMetal2. Signals route on Metal2 to TopMetal1; Metal1 holds the cell pins and the
+rails, and TopMetal2 carries only the supply ring, mesh and pad straps. The kit's recommended rule TM2.bR asks 5 um
+between a TopMetal2 wire and one wider than about 5 um, which the router's technology LEF does not hold; with signals on
+TopMetal2 the DRC deck found 31 such markers beside the 8 um mesh stripes. The tracks follow the cells' grid (0.48 um in x, 0.42 um in y on Metal1 to Metal5).
 
 Power grid
 ----------
@@ -469,7 +471,7 @@ which becomes the forwarded clock's rising edge, reaches the inverters about 0.6
 Routing and the final database
 ------------------------------
 
-Global routing (``flow/global_route.tcl``) uses Metal2 to TopMetal2 on the floorplan's tracks, with capacity cut by
+Global routing (``flow/global_route.tcl``) uses Metal2 to TopMetal1 on the floorplan's tracks, with capacity cut by
 0.65 on Metal2, 0.5 on Metal3 and 0.15 above, so that Metal2 and Metal3 keep room for pin access. Slew, load and
 setup are repaired on the routes' parasitics and the changed nets routed again. The bank array needs room for the
 wires from the crossbars above it to the lower pair of rows, since the SRAMs block Metal1 to Metal4: the gap between

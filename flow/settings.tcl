@@ -71,7 +71,9 @@ set pad_sides {
 }
 set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 set min_routing_layer Metal2
-set max_routing_layer TopMetal2
+# TopMetal2 carries the supply mesh alone: beside its 8 um stripes a signal wire needs 5 um (TM2.bR), which the
+# router's rules do not know.
+set max_routing_layer TopMetal1
 
 # Scan twins of the flops that synthesis uses
 set scan_twins {

@@ -262,7 +262,7 @@ if {$legal} {
 
 # Routing layers
 set tech [$db getTech]
-judge [expr {$min_routing_layer eq "Metal2" && $max_routing_layer eq "TopMetal2"}] \
+judge [expr {$min_routing_layer eq "Metal2" && $max_routing_layer eq "TopMetal1"}] \
     "routing layers $min_routing_layer to $max_routing_layer"
 set lowest [[$tech findLayer $min_routing_layer] getRoutingLevel]
 set highest [[$tech findLayer $max_routing_layer] getRoutingLevel]
