@@ -143,7 +143,7 @@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BU
 	$(call stage,final)
 
 # ECO build: a folder of its own (BUILD) that starts from a routed build's final database (ECO_BASE) and sign-off's
-# parasitics of it. Hold in shift at fast, hold in capture at fast and slow, clock pin slew at typical, then limits
+# parasitics of it. Clock pin slew at typical, hold in shift at fast, hold in capture at fast and slow, then limits
 # and setup in func at slow;
 # the final stage and the GDS then start from the ECO's database. The netlist and chains that sign-off reads are the
 # routed build's.
@@ -162,10 +162,15 @@ eco_stage = @start=$$(date +%s); ECO_STAGE=$(1) ECO_MODE=$(2) ECO_CORNER=$(3) EC
 	  ECO_SPEF=$(abspath $(ECO_RUN))/parasitics $(PNR) -log $(BUILD)/$(1).log flow/eco.tcl > /dev/null 2>&1 \
 	  || { tail -30 $(BUILD)/$(1).log; exit 1; }; echo "$(1): $$(( $$(date +%s) - start )) s"
 
-$(eval $(call inputs,eco_shift,$(ECO_BASE)/final.odb $(ECO_SPEF) flow/eco.tcl $(FLOW_SCRIPTS) constraints/shift.sdc constraints/common.tcl,$(PNR_VERSION)))
-$(BUILD)/eco_shift.odb: $(BUILD)/eco_shift.inputs
+# The clock stage comes first, since splitting a leaf moves the arrival at its sinks, which the hold stages must see.
+$(eval $(call inputs,eco_clock,$(ECO_BASE)/final.odb $(ECO_SPEF) flow/eco.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS),$(PNR_VERSION)))
+$(BUILD)/eco_clock.odb: $(BUILD)/eco_clock.inputs
 	@cp $(ECO_BASE)/synth.v $(ECO_BASE)/scan_chains.txt $(BUILD)/
-	$(call eco_stage,eco_shift,shift,fast,$(ECO_BASE)/final.odb)
+	$(call eco_stage,eco_clock,clock,typ,$(ECO_BASE)/final.odb)
+
+$(eval $(call inputs,eco_shift,$(BUILD)/eco_clock.odb $(ECO_SPEF) flow/eco.tcl $(FLOW_SCRIPTS) constraints/shift.sdc constraints/common.tcl,$(PNR_VERSION)))
+$(BUILD)/eco_shift.odb: $(BUILD)/eco_shift.inputs
+	$(call eco_stage,eco_shift,shift,fast,$(BUILD)/eco_clock.odb)
 
 $(eval $(call inputs,eco_capture_fast,$(BUILD)/eco_shift.odb $(ECO_SPEF) flow/eco.tcl $(FLOW_SCRIPTS) constraints/capture.sdc constraints/common.tcl,$(PNR_VERSION)))
 $(BUILD)/eco_capture_fast.odb: $(BUILD)/eco_capture_fast.inputs
@@ -175,13 +180,9 @@ $(eval $(call inputs,eco_capture_slow,$(BUILD)/eco_capture_fast.odb $(ECO_SPEF) 
 $(BUILD)/eco_capture_slow.odb: $(BUILD)/eco_capture_slow.inputs
 	$(call eco_stage,eco_capture_slow,capture,slow,$(BUILD)/eco_capture_fast.odb)
 
-$(eval $(call inputs,eco_clock,$(BUILD)/eco_capture_slow.odb $(ECO_SPEF) flow/eco.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS),$(PNR_VERSION)))
-$(BUILD)/eco_clock.odb: $(BUILD)/eco_clock.inputs
-	$(call eco_stage,eco_clock,clock,typ,$(BUILD)/eco_capture_slow.odb)
-
-$(eval $(call inputs,eco_func,$(BUILD)/eco_clock.odb $(ECO_SPEF) flow/eco.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS),$(PNR_VERSION)))
+$(eval $(call inputs,eco_func,$(BUILD)/eco_capture_slow.odb $(ECO_SPEF) flow/eco.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS),$(PNR_VERSION)))
 $(BUILD)/eco_func.odb: $(BUILD)/eco_func.inputs
-	$(call eco_stage,eco_func,func,slow,$(BUILD)/eco_clock.odb)
+	$(call eco_stage,eco_func,func,slow,$(BUILD)/eco_capture_slow.odb)
 
 endif
 

@@ -17,6 +17,12 @@ read_wire_values
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 remove_fillers
+
+# Parasitics
+# Nets that an earlier ECO stage added are missing from sign-off's extraction of the routed build. Read alone, the SPEF
+# left them without wire, which showed 0.08 ns of setup that sign-off did not find; they keep the global route's
+# estimate, and every other net takes the SPEF.
+estimate_parasitics -global_routing
 read_spef $::env(ECO_SPEF)/$corner_name.spef
 
 # Repair
