@@ -491,16 +491,19 @@ slow corner alone, because with both corners in one session the forwarded clocks
 
 What sign-off still finds after that is repaired in an ECO build of its own (``make eco``, ``flow/eco.tcl``). It
 starts from the routed build's final database and reads sign-off's parasitics of that layout, since the layout tool's
-own extraction differs on the pad nets (see below). Hold in shift is repaired first at the fast corner, then hold
-in scan capture at the fast and then the slow corner, then slew, load and setup in func at the slow corner, since a
-hold buffer in front of a macro input can break its slew limit there. The capture repair puts 1,179 buffers and delay
-cells on the 256 channel FIFO reads (see Constraints) and leaves nothing for the slow corner to do. Before func, a
-clock stage at the typical corner moves the far sinks of any leaf of the tree that sees more than 140 ps of clock slew
-to a new leaf buffer placed amid them. The new buffer copies the nearest leaf buffer whose input net has room under
-the kit's fanout limit of 8 and hangs on that net, so its sinks keep a leaf's insertion delay. Sign-off holds clock
-pins to 150 ps at typical, and one leaf of the core tree reached three read data registers of bank 6 from about 250 um
-away (167 ps in sign-off run 5). A buffer in series in front of them fixed the slew but added about 0.19 ns to their
-insertion, which broke the 0.7 ns skew bound (0.796 ns on sign-off run 6's parasitics). The changed nets are routed
+own extraction differs on the pad nets (see below). Nets that an earlier ECO stage added are not in that extraction,
+so they keep the global route's estimate while every other net takes the SPEF. Read alone, the SPEF left the new
+nets without wire, and func setup looked 0.08 ns better than sign-off found it. A clock stage at the typical corner
+runs first. It moves the far sinks of any leaf of the tree that sees more than 140 ps of clock slew to a new leaf
+buffer placed amid them. The new buffer copies the nearest leaf buffer whose input net has room under the kit's
+fanout limit of 8 and hangs on that net, so its sinks keep a leaf's insertion delay. Sign-off holds clock pins to
+150 ps at typical, and one leaf of the core tree reached three read data registers of bank 6 from about 250 um away
+(167 ps in sign-off run 5). A buffer in series in front of them fixed the slew but added about 0.19 ns to their
+insertion, which broke the 0.7 ns skew bound (0.796 ns on sign-off run 6's parasitics). The hold stages follow, since
+a split leaf moves the arrival at its sinks. Hold in shift is repaired at the fast corner, then hold in scan capture
+at the fast and then the slow corner, then slew, load and setup in func at the slow corner, since a hold buffer in
+front of a macro input can break its slew limit there. The capture repair puts about 1,100 buffers and delay cells on
+the 256 channel FIFO reads (see Constraints) and leaves nothing for the slow corner to do. The changed nets are routed
 again each time. The ECO build then goes through the final stage and the GDS like
 the routed build, and it is the layout that sign-off judges. The ECO build repeats exactly on 8 threads: the
 databases, DEF and netlist of two builds from the same inputs are identical. The final stage
