@@ -136,15 +136,15 @@ $(BUILD)/route_repair_func.odb: $(BUILD)/route_repair_func.inputs
 	$(call repair_stage,func,route_repair_shift)
 
 # Set here, not taken from the environment: a make of the ECO build runs inside a make of the routed build.
-FINAL_FROM := $(if $(ECO_BASE),eco_func,route_repair_func)
+FINAL_FROM := $(if $(ECO_BASE),eco_shift_last,route_repair_func)
 export FINAL_FROM
 $(eval $(call inputs,final,$(BUILD)/$(FINAL_FROM).odb flow/final.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS),$(PNR_VERSION) $(FINAL_FROM)))
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.inputs
 	$(call stage,final)
 
 # ECO build: a folder of its own (BUILD) that starts from a routed build's final database (ECO_BASE) and sign-off's
-# parasitics of it. Clock pin slew at typical, hold in shift at fast, hold in capture at fast and slow, then limits
-# and setup in func at slow;
+# parasitics of it. Clock pin slew at typical, hold in shift at fast, hold in capture at fast and slow, limits
+# and setup in func at slow, then hold in shift again;
 # the final stage and the GDS then start from the ECO's database. The netlist and chains that sign-off reads are the
 # routed build's.
 #   make gds BUILD=build/flow_eco ECO_BASE=build/flow
@@ -183,6 +183,11 @@ $(BUILD)/eco_capture_slow.odb: $(BUILD)/eco_capture_slow.inputs
 $(eval $(call inputs,eco_func,$(BUILD)/eco_capture_slow.odb $(ECO_SPEF) flow/eco.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS),$(PNR_VERSION)))
 $(BUILD)/eco_func.odb: $(BUILD)/eco_func.inputs
 	$(call eco_stage,eco_func,func,slow,$(BUILD)/eco_capture_slow.odb)
+
+# Hold in shift once more, since the func stage's slew repair can size up a driver on a scan path.
+$(eval $(call inputs,eco_shift_last,$(BUILD)/eco_func.odb $(ECO_SPEF) flow/eco.tcl $(FLOW_SCRIPTS) constraints/shift.sdc constraints/common.tcl,$(PNR_VERSION)))
+$(BUILD)/eco_shift_last.odb: $(BUILD)/eco_shift_last.inputs
+	$(call eco_stage,eco_shift_last,shift,fast,$(BUILD)/eco_func.odb)
 
 endif
 

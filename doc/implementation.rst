@@ -502,7 +502,8 @@ fanout limit of 8 and hangs on that net, so its sinks keep a leaf's insertion de
 insertion, which broke the 0.7 ns skew bound (0.796 ns on sign-off run 6's parasitics). The hold stages follow, since
 a split leaf moves the arrival at its sinks. Hold in shift is repaired at the fast corner, then hold in scan capture
 at the fast and then the slow corner, then slew, load and setup in func at the slow corner, since a hold buffer in
-front of a macro input can break its slew limit there. The capture repair puts about 1,100 buffers and delay cells on
+front of a macro input can break its slew limit there. Hold in shift is repaired once more at the end, since the func stage's slew
+repair can size up a driver on a scan path (one such buffer broke shift hold by 0.089 ns at fast in sign-off run 16). The capture repair puts about 1,100 buffers and delay cells on
 the 256 channel FIFO reads (see Constraints) and leaves nothing for the slow corner to do. The changed nets are routed
 again each time. The ECO build then goes through the final stage and the GDS like
 the routed build, and it is the layout that sign-off judges. The ECO build repeats exactly on 8 threads: the
