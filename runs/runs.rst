@@ -97,6 +97,22 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0 (sign-off routing, run 10); 31 TM2.bR markers in the kit's back-end deck (run 14, no verdict yet); core
        clock skew 0.577 ns (own check)
      - about 91,400 instances, 55.6%
+   * - Signals up to TopMetal1, first ECO build
+     - global route, ECO, final database, GDS, sign-off run 16 (no decks)
+     - -0.058 (sign-off, func and bist at slow, link_clk)
+     - -0.135
+     - -0.089 ns in shift at fast (sign-off, one endpoint)
+     - none short of tracks; 2,631 over the adjusted capacity
+     - 0 (sign-off routing); no TopMetal2 signal wire
+     - 90,646 instances, 55.3%
+   * - ECO with estimated new nets, clock stage first, last shift hold stage
+     - ECO, final database, GDS, sign-off runs 17 and 18 (no decks)
+     - +0.066 (sign-off run 18, func and bist at slow)
+     - 0
+     - +0.015 ns in shift at fast (sign-off run 18)
+     - as the first ECO build
+     - 0 (sign-off routing, run 18); no decks run ended
+     - 90,610 instances, 55.3% (run 17)
 
 Records
 -------
@@ -110,3 +126,4 @@ Records
 - Capture repair and whole sign-off run (2026-12-23-capture-eco.rst)
 - Clock stage and whole sign-off run 6 (2026-12-23-signoff-run6.rst)
 - Sign-off in parts on the committed layout (2026-12-24-signoff-parts.rst)
+- Signal routing below TopMetal2 (2026-12-24-topmetal1-route.rst)
