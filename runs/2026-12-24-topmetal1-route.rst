@@ -95,7 +95,7 @@ Runs
      - parasitics, slack, clocks, electrical, corners, routing, antenna, placement, equiv
      - slack passes, 63 of 63: setup +0.066 ns (func and bist at slow), hold +0.108 ns in func at fast and
        +0.015 ns in shift at fast; parasitics, electrical, corners, routing (0 violations), antenna, placement and
-       equiv pass; the clocks check had not ended when this record was written
+       equiv pass; clocks pass, 21 of 21. Verdict SIGNOFF PARTIAL, 9 passed
 
 Run 16's other figures: power 195.4 mW, IR drop 0.75% (8.06 mV), 90,646 placed instances at 55.3% utilization,
 748,535 vias, 0 router violations. Its rtl check passed 7 of 7, with 209 of 47,663 compare points resting on 20,000
@@ -123,3 +123,13 @@ passes (hold +0.015 ns at fast, +0.340 ns at slow); make power-grid on run 17's 
 VDD and 0.933% on VSS at 1.25 times the BIST power, every wire and via under 70% of its current limit). The scan
 shift and four-state checks pass on the final netlist of run 16's layout; their chains and control logic are the
 same in the committed one, since the ECO adds only buffers and resizes cells.
+
+Excerpt of run 18:
+
+::
+
+    PASS  slack        63 of 63 items passed, 5570 s
+    PASS  clocks       21 of 21 items passed, 6142 s
+    figures: die_area_um2=1.0062e+07 core_area_um2=5.8169e+06 cell_area_um2=1.6978e+06 wire_length_um=6.2885e+06
+             period_ns=8.333 setup_slack_ns=0.066118 hold_slack_ns=0.015199
+    SIGNOFF PARTIAL cell_switch (not signed off): 9 passed
