@@ -39,7 +39,7 @@ $first setLocation $second_x $second_y
 $second setLocation $first_x $first_y
 
 # Signal routing allowed on one layer less
-$block setMaxRoutingLayer 6
+$block setMaxRoutingLayer [expr {[$block getMaxRoutingLayer] - 1}]
 
 # A port register moved from its pad to the middle of the core, on the row grid
 set region [lindex [$block getRegions] 0]
