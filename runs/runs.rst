@@ -127,3 +127,4 @@ Records
 - Clock stage and whole sign-off run 6 (2026-12-23-signoff-run6.rst)
 - Sign-off in parts on the committed layout (2026-12-24-signoff-parts.rst)
 - Signal routing below TopMetal2 (2026-12-24-topmetal1-route.rst)
+- Remaining checks and decks on the committed layout (2026-12-24-committed-layout.rst)
