@@ -1,8 +1,9 @@
 Remaining checks and decks on the committed layout
 ==================================================
 
-Runs 19 and 20 judge the committed ECO build (build/flow_eco of commit 24d9c23, the layout of run 18) with the
-checks that run 18 left out. Run 19 is sign-off's drc alone, and run 20 every other check that can run in a part.
+Runs 19 to 21 judge the committed ECO build (build/flow_eco of commit 24d9c23, the layout of run 18) with the
+checks that run 18 left out. Run 19 is sign-off's drc alone, run 20 every other check that can run in a part, and
+run 21 lvs alone.
 The kit's LVS deck (``make kit-lvs``) ran beside them. The picture ``routed_topmetal1.png`` (north up) is now this
 layout.
 
@@ -24,6 +25,9 @@ Runs
      - 15 pass, frozen not applicable (the configuration freezes nothing). Power 195.4 mW at the BIST workload,
        IR drop 0.75% (8.06 mV) at slow; gatesim 24 of 24; rtl 7 of 7, with 209 of 47,663 compare points resting on
        20,000 random cycles; goals passes with the bench in the same run (154 cycles a cell)
+   * - 21
+     - lvs (-j 4)
+     - see Decks below
 
 With run 18, every check that sign-off runs in parts has now passed on this layout but drc and lvs. The checks that
 need a whole run (rebuilt, levels, faults, record) and lock, coverage and mutants were not run here; the last three
@@ -67,4 +71,38 @@ Own checks
 Decks
 -----
 
-Run 19 and the kit's LVS deck had not ended when this record was first written.
+Run 19 (drc) began at 18:19 and had not ended when this record was written. Holding the GDS to the
+database took about 3 hours (18:19 to 21:17). The kit's four decks then ran side by side; the counts below are
+read from run 19's marker files (``drc/*.lyrdb``), since sign-off prints its verdict only at the end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Time
+     - Markers
+   * - front end
+     - 15 min
+     - 0
+   * - wells
+     - 18 min
+     - 0
+   * - back end
+     - 20 min
+     - 1,045, all of the recommended rule Pad.fR (7 um exit length from a bond pad): 604 on Metal2, 105 on
+       TopMetal2 and 84 on each of Metal3, Metal4, Metal5 and TopMetal1, all within 145 um of the die edge. Sign-off
+       notes the kit's bond pad against its I/O cell under this rule and does not count it
+   * - density
+     - not ended
+     - the deck runs on one worker thread. Activ and GatPoly took 22 min, the Metal1 window rules 34 and 19 min, and
+       the first Metal2 rule had run for over 35 min at 23:09. At about 50 min a metal layer over seven metal layers
+       the deck needs about 6 hours, and run 19 about 9 hours in all
+
+The deck log counts the layers flat: 343 million Metal1 polygons, 193 million on Activ and 170 million on GatPoly,
+nearly all inside the twelve SRAM macros and the pad cells. A probe with the same deck at eight threads ran at one
+core all the same (Activ rules in 2.4 min against 4.4) and was stopped.
+
+Run 21 tried sign-off's lvs again beside run 19 (version 1.6d, -j 4). Its process stayed between 3 and 13 GB through
+the first 2 h 30 min, all of it in the GDS-to-database comparison, so the step that outgrew the machine in runs 6
+and 12 was not reached before this record. The kit's LVS deck on the committed GDS ended its derivations and device
+extraction by 21:01 (2 h 42 min) and was still mapping device models at 23:09, with no verdict.

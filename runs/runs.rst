@@ -113,6 +113,14 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - as the first ECO build
      - 0 (sign-off routing, run 18); no decks run ended
      - 90,610 instances, 55.3% (run 17)
+   * - Committed layout, remaining checks and decks
+     - sign-off runs 19 (drc), 20 (15 other checks) and 21 (lvs)
+     - +0.066 (run 18, unchanged layout)
+     - 0
+     - +0.015 ns in shift at fast (run 18)
+     - as the first ECO build
+     - front-end and well decks 0; back end only the pads' Pad.fR markers, not counted; density not ended
+     - 90,618 instances, 55.3% (run 18)
 
 Records
 -------
