@@ -103,6 +103,7 @@ nearly all inside the twelve SRAM macros and the pad cells. A probe with the sam
 core all the same (Activ rules in 2.4 min against 4.4) and was stopped.
 
 Run 21 tried sign-off's lvs again beside run 19 (version 1.6d, -j 4). Its process stayed between 3 and 13 GB through
-the first 2 h 30 min, all of it in the GDS-to-database comparison, so the step that outgrew the machine in runs 6
-and 12 was not reached before this record. The kit's LVS deck on the committed GDS ended its derivations and device
+the GDS-to-database comparison (2 h 26 min). Then, with its LVS folder still empty, it grew from 14 GB to 27 GB in
+six minutes, about 1.2 GB a minute, and the memory watch ended it at 23:17 with 4 GB left on the machine, as in runs
+6 and 12. The kit's LVS deck on the committed GDS ended its derivations and device
 extraction by 21:01 (2 h 42 min) and was still mapping device models at 23:09, with no verdict.
