@@ -242,6 +242,43 @@ hold the GDS to the database. ``tests/cases/kit_lvs_inverter.cdl`` describes the
 sg13g2_inv_1, and must pass against the kit's cell layout; ``kit_lvs_inverter_swapped.cdl`` swaps the gate and drain
 of its n-channel transistor, and must fail (``make fault-kit-lvs``).
 
+Layer density
+-------------
+
+Sign-off's drc check runs the kit's density deck after the other decks, on one thread, and on this layout it does not
+end within a session (signoff/pending). ``make density`` stands in for that deck: ``scripts/density_check`` judges the
+final GDS of a build against the kit's density rules, with the rule values read from the kit's rule files at run time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - How it is taken
+   * - material
+     - as the kit's deck joins it: Activ with its filler and mask, GatPoly with its filler, each metal with its filler
+       and without its slits, LBE alone
+   * - chip area
+     - prBoundary if the layout has one, else the seal ring's boundary (EdgeSeal.boundary), else the extent, as in
+       the kit's deck; on this chip the seal ring's boundary, the die outline
+   * - global rules
+     - AFil.g, AFil.g1, GFil.g, M1.j to M5.j, M1.k to M5.k, TM1.c, TM1.d, TM2.c, TM2.d and LBE.i, as area over the
+       chip area
+   * - window rules
+     - AFil.g2, AFil.g3 and M1Fil.h to M5Fil.k in windows of 800 um at a 400 um step from the chip's lower left, with
+       the extra column, row and corner windows that end on the right and top edges where the step falls short, as
+       the kit's deck places them
+   * - area
+     - the merged material in tiles of 100 um (a quarter of the step, ``--split``) on KLayout's tiling processor, over
+       several threads; a window's area is the sum of its 64 tiles
+
+The kit's slit rule for wide metal plates (Slt.i) is not part of the check. A window on the limit counts as passing.
+The script prints each rule's limit and worst figure, then a FAIL line for each failing window or global figure, or
+one PASS line; a missing file, a missing rule value, a tile that did not come back or a window outside the chip end
+it with status 2. ``tests/cases/density_layout.py`` writes the test layouts: a 2,100 um chip whose layers are half
+covered by stripes, and the same chip with Metal3 cleared under its top right 600 um. Only the extra corner window
+at (1,300, 1,300) um then falls under M3Fil.h (21.9% against 25%). The check must pass the first and fail the second
+on that window, and the kit's density deck must mark M3Fil.h once on the second (``make fault-density``).
+
 Running the checks
 ------------------
 
@@ -271,6 +308,8 @@ Running the checks
    * - ``kit-lvs BUILD=DIR``
      - the kit's LVS deck on that build's final GDS and database (after ``make gds`` or ``make eco``), results in
        ``DIR/kit_lvs/``
+   * - ``density BUILD=DIR``
+     - the layer density of that build's final GDS, report in ``build/checks/density/``
    * - ``check-faults``
      - every check on its bad input, passing only when each of them fails there for the planted reason
 
@@ -314,6 +353,10 @@ Bad inputs
      - ``kit_lvs_inverter_swapped.cdl``, the kit's inverter with its n-channel gate and drain swapped, against the
        kit's layout of that cell
      - status 1, the netlists do not match, while ``kit_lvs_inverter.cdl`` matches
+   * - layer density
+     - ``density_layout.py --sparse``, a 2,100 um chip with Metal3 cleared under its top right 600 um
+     - status 1 on M3Fil.h in the corner window at (1,300, 1,300) um, while the same chip without the clearing passes;
+       the kit's density deck marks M3Fil.h once on it
 
 ``scan_example.v`` is the good input. It holds four chains of sg13g2_sdfrbp_1 (5, 5, 4 and 5 flops) between the
 chip's scan pads, on the link clock multiplexer and through the scan output multiplexers, and

@@ -115,9 +115,41 @@ fault-kit-lvs:
 	$(call expect_failure,kit_lvs_inverter_swapped,scripts/kit_lvs_check --layout $(KIT_LVS_CELLS) --top sg13g2_inv_1 \
 	  --netlist tests/cases/kit_lvs_inverter_swapped.cdl --run $(CHECKS_BUILD)/faults/kit_lvs_inverter_swapped,^kit lvs FAIL: sg13g2_inv_1 does not match)
 
+# Layer density of a build's final GDS against the kit's density rules, global and in 800 um windows; stands in for
+# sign-off's density deck, which runs on one thread
+DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+DENSITY_CASE := $(CHECKS_BUILD)/faults/density
+# The Python with the klayout module
+DENSITY_PYTHON := $(or $(PYTHON_EXE),python3)
+
+.PHONY: density fault-density
+density:
+	@mkdir -p $(CHECKS_BUILD)/density
+	@$(DENSITY_PYTHON) scripts/density_check --layout $(BUILD)/$(TOP).gds --top $(TOP) --threads $(THREADS) \
+	  --report $(CHECKS_BUILD)/density/$(notdir $(BUILD)).txt
+
+# A chip whose layers are half covered, then the same with Metal3 cleared under the top right corner window, which
+# the check must refuse; the kit's density deck must see the same single marker on it
+fault-density:
+	@mkdir -p $(DENSITY_CASE)
+	@$(DENSITY_PYTHON) tests/cases/density_layout.py $(DENSITY_CASE)/good.gds
+	@$(DENSITY_PYTHON) tests/cases/density_layout.py --sparse $(DENSITY_CASE)/sparse.gds
+	@$(DENSITY_PYTHON) scripts/density_check --layout $(DENSITY_CASE)/good.gds --top density_case --threads 2 \
+	  > $(DENSITY_CASE)/good.log 2>&1 || { tail -8 $(DENSITY_CASE)/good.log; exit 1; }
+	@echo "density_good: $$(tail -n 1 $(DENSITY_CASE)/good.log)"
+	$(call expect_failure,density_sparse,$(DENSITY_PYTHON) scripts/density_check --layout $(DENSITY_CASE)/sparse.gds \
+	  --top density_case --threads 2,^density FAIL: M3Fil.h: Metal3 window at (1300.0, 1300.0) um)
+	@rm -rf $(DENSITY_CASE)/kit && $(DENSITY_PYTHON) $(DENSITY_DECK) --path=$(abspath $(DENSITY_CASE))/sparse.gds \
+	  --topcell=density_case --density_only --density_thr=2 --run_dir=$(abspath $(DENSITY_CASE))/kit \
+	  > $(DENSITY_CASE)/kit.log 2>&1; \
+	  markers=$$(cat $(DENSITY_CASE)/kit/*density*.lyrdb 2>/dev/null | grep -o '<category>[^<]*</category>' | sort | uniq -c \
+	    | tr -s ' ' | tr '\n' ';'); \
+	  if [ "$$markers" = " 1 <category>'M3Fil.h'</category>;" ]; then echo "density_sparse: the kit's deck marks M3Fil.h once too"; \
+	  else echo "density_sparse: the kit's deck gives '$$markers', not one M3Fil.h marker"; exit 1; fi
+
 .NOTPARALLEL: check-faults
 check-faults: fault-clock-tree fault-capture-timing fault-four-state fault-scan-cut fault-scan-swapped fault-lookup-latency fault-power-grid \
-  fault-kit-lvs
+  fault-kit-lvs fault-density
 	@echo "check-faults: every check failed on its bad input"
 
 # Core clock tree of the final database on sign-off's parasitics at the slow corner: insertion, skew and the macros'
