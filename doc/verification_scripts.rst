@@ -409,6 +409,14 @@ Results
        at (2749.6, 1508.1), which is not judged.
    * - supply grid on the bad run folder (``make fault-power-grid``)
      - FAIL as required
+   * - layer density on the test chips (``make fault-density``)
+     - PASS on the half-covered chip; FAIL as required on the cleared one, M3Fil.h 21.88% in the corner window,
+       where the kit's density deck marks M3Fil.h once too
+   * - layer density of the committed GDS with its first metal fill (``make density``, 53 min on 8 threads)
+     - FAIL: 44 windows of Metal1 to Metal5 under 25%, down to 15.52% on Metal2 at (1600, 1600) um, over the logic
+       area; every global rule passed (run record Metal fill for the density windows)
+   * - layer density of the committed GDS with the new metal fill (55 min)
+     - PASS, 30 of 30 rules; Metal2's worst window 28.89%, Activ 35.71% and GatPoly 15.42% of the chip
 
 Every simulation took under 3 s. The stitched netlist of the flow and its chain file do not exist yet, so the scan
 shift has not been run on them. No run used SDF timing, a random start state or a routed netlist.

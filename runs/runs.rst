@@ -121,6 +121,14 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - as the first ECO build
      - front-end and well decks 0; back end only the pads' Pad.fR markers, not counted; density not ended
      - 90,618 instances, 55.3% (run 18)
+   * - Metal fill for the density windows
+     - GDS with new metal fill; make density; sign-off run 23 (drc)
+     - +0.066 (run 18, database unchanged)
+     - 0
+     - +0.015 ns in shift at fast (run 18)
+     - as the first ECO build
+     - density 30 of 30 rules (make density); kit metal and fill tables 0; run 23 not ended
+     - 90,618 instances, 55.3% (run 18)
 
 Records
 -------
@@ -136,3 +144,4 @@ Records
 - Sign-off in parts on the committed layout (2026-12-24-signoff-parts.rst)
 - Signal routing below TopMetal2 (2026-12-24-topmetal1-route.rst)
 - Remaining checks and decks on the committed layout (2026-12-24-committed-layout.rst)
+- Metal fill for the density windows (2026-12-25-metal-fill-density.rst)
