@@ -4,7 +4,7 @@ Metal fill for the density windows
 The committed ECO build was rebuilt by make on a new machine (build/flow_eco of commit b0dbcd2). Its database and
 DEF are those of runs 18 to 21; the layout picture ``routed_topmetal1.png`` still shows it, since fill is not drawn
 there. This record covers the new density check (``make density``), the fault in the metal fill that it found, the
-new fill (commit a705245), and sign-off's drc on the GDS with the new fill (run 23).
+new fill (commit a705245), sign-off's drc on the GDS with the new fill (run 23) and the kit's DRC deck on it.
 
 Layer density of the committed GDS
 ----------------------------------
@@ -88,7 +88,32 @@ Sign-off drc
 Run 22 (sign-off drc alone, -j 4) started at 00:43 on the GDS with the old fill and was ended by hand at 02:25, in
 its GDS-to-database comparison, when the fill changed. Run 23 started at 02:25 on the new GDS.
 
-Run 23 was still holding the GDS to the database when this record was written; its decks had not started.
+Run 23 was ended by the memory watch at 03:45, 1 h 20 min into its comparison, when the kit deck run below
+started beside it and the machine fell to 1 GB free. Sign-off's drc has therefore not judged the new GDS.
+
+The kit's DRC deck then ran on the new GDS directly (``run_drc.py --no_density --disable_extra_rules --mp=4``,
+1 h 34 min), with its front-end, back-end, forbidden-layer, angle and off-grid tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Markers
+     - Where
+   * - Pad.fR (M2 to TopMetal2)
+     - 1,045
+     - at the bond pads, as in run 19; sign-off notes these at the kit's pads and does not count them
+   * - metal1_pin_Offgrid
+     - 17,804
+     - 16,384 inside the twelve SRAM macros, whose own layouts hold 256 (512x64) and 128 (512x32) Metal1 pin shapes
+       off the 5 nm grid; 396 in the output pad cells, whose layout holds 3 such shapes; 1,024 elsewhere, not
+       located before this record was written
+   * - every other rule
+     - 0
+     -
+
+Run 19's front-end deck, with sign-off's own settings, had left no marker, so sign-off may not run the off-grid
+table; that is not known here.
 
 A kit LVS trial with the macros and pads left out
 -------------------------------------------------
@@ -97,5 +122,5 @@ The kit's LVS deck purges every circuit without devices from the extracted netli
 disappears from the layout side while the netlist keeps it; a trial of that on a test top cell with one SRAM gave no
 usable comparison. A second trial emptied the SRAM and pad cells in a copy of the GDS and purged them from both
 netlists. It finished its derivations in 24 min, against about 50 min for the whole GDS, and then stayed in the
-deck's ESD extraction from 01:20 on. It had given no verdict when this record was written, and the option that it needs is not part of the
+deck's ESD extraction from 01:20 until it was ended at 05:30, with no verdict. Neither trial is part of the
 repository.

@@ -127,7 +127,7 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - +0.015 ns in shift at fast (run 18)
      - as the first ECO build
-     - density 30 of 30 rules (make density); kit metal and fill tables 0; run 23 not ended
+     - density 30 of 30 rules (make density); kit metal and fill tables 0; sign-off run 23 ended for memory; kit deck: Pad.fR 1,045, metal1_pin_Offgrid 17,804 (16,780 in the kit's SRAM and pad layouts)
      - 90,618 instances, 55.3% (run 18)
 
 Records
