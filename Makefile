@@ -199,6 +199,17 @@ final: $(BUILD)/final.def
 eco: $(BUILD)/final.def
 	@$(MAKE) --no-print-directory gds BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD)
 
+# The whole sign-off from a clean checkout: the signed-off layout and its hand-off views, every check of the sign-off
+# command on it, then the project's own checks on the same layout and on that run's files. The first failure stops it.
+.PHONY: signoff
+signoff: handoff
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS)
+	$(MAKE) scan-shift NETLIST=$(ECO_BUILD)/final.v CHAINS=$(ECO_BUILD)/scan_chains.txt
+	$(MAKE) four-state
+	$(MAKE) four-state-netlist NETLIST=$(ECO_BUILD)/final.v
+	$(MAKE) lookup-latency
+	$(MAKE) clock-tree capture-timing power-grid density kit-lvs BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD)
+
 # Timing of the final database on its extracted parasitics, a session for each mode and corner
 $(BUILD)/final_%_timing.txt: $(BUILD)/final.odb $(BUILD)/final.spef flow/timing.tcl flow/report.tcl $(CONSTRAINTS) constraints/shift.sdc
 	@run=$*; TIMING_STAGE=final TIMING_SDC=constraints/$${run%_*}.sdc TIMING_CORNER=$${run#*_} TIMING_SPEF=$(FLOW_BUILD)/final.spef \
@@ -253,6 +264,61 @@ $(BUILD)/$(TOP).gds: $(BUILD)/gds.inputs
 	@$(PYTHON_EXE) scripts/device_fill.py --input $(BUILD)/$(TOP)_metal.gds --output $@ --top $(TOP) > $(BUILD)/device_fill.log 2>&1 \
 	  || { tail -20 $(BUILD)/device_fill.log; exit 1; }
 	@cat $(BUILD)/device_fill.log
+
+# Hand-off views of the signed-off layout in the ECO build's handoff/ folder: GDS, abstract, netlists with and
+# without supplies, the constraints of each mode as written from the final database, and for each corner the
+# parasitics and a timing model. The parasitics are sign-off's extraction of the final layout, which its timing reads.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES := func bist shift
+HANDOFF_RUN := $(BUILD)/handoff_signoff
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v .pg.v $(addprefix _,$(addsuffix .sdc,$(HANDOFF_MODES))) \
+                   $(addprefix _,$(addsuffix .spef,$(HANDOFF_CORNERS)) $(addsuffix .lib,$(HANDOFF_CORNERS))))
+
+handoff_stage = @HANDOFF_DIR=$(abspath $(HANDOFF)) $(2) $(PNR) -log $(BUILD)/handoff_$(1).log flow/handoff.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(BUILD)/handoff_$(1).log; exit 1; }; echo "handoff: $(1)"
+
+.PHONY: handoff handoff-views
+handoff: eco
+	@$(MAKE) --no-print-directory handoff-views BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD)
+
+handoff-views: $(HANDOFF_VIEWS)
+	@cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_VIEWS)) > SHA256SUMS
+	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
+
+$(HANDOFF):
+	mkdir -p $@
+
+$(eval $(call inputs,handoff_gds,$(BUILD)/$(TOP).gds,))
+$(HANDOFF)/$(TOP).gds: $(BUILD)/handoff_gds.inputs | $(HANDOFF)
+	cp $(BUILD)/$(TOP).gds $@
+
+$(eval $(call inputs,handoff_layout,$(BUILD)/final.odb flow/handoff.tcl $(FLOW_SCRIPTS),$(PNR_VERSION)))
+$(addprefix $(HANDOFF)/$(TOP),.lef .v .pg.v) &: $(BUILD)/handoff_layout.inputs | $(HANDOFF)
+	$(call handoff_stage,layout,HANDOFF_VIEW=layout)
+
+define handoff_mode
+$(eval $(call inputs,handoff_sdc_$(1),$(BUILD)/final.odb flow/handoff.tcl $(FLOW_SCRIPTS) $(wildcard constraints/*),$(PNR_VERSION)))
+$(HANDOFF)/$(TOP)_$(1).sdc: $(BUILD)/handoff_sdc_$(1).inputs | $(HANDOFF)
+	$$(call handoff_stage,sdc_$(1),HANDOFF_VIEW=sdc HANDOFF_MODE=$(1))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(mode))))
+
+$(eval $(call inputs,handoff_parasitics,$(BUILD)/final.def signoff/$(TOP).toml,$(shell $(SIGNOFF) --version 2>/dev/null | head -1)))
+$(addprefix $(HANDOFF_RUN)/parasitics/,$(addsuffix .spef,$(HANDOFF_CORNERS))) &: $(BUILD)/handoff_parasitics.inputs
+	@$(SIGNOFF) run signoff/$(TOP).toml --only parasitics -D flow=$(BUILD) -j $(THREADS) --out $(HANDOFF_RUN) \
+	  > $(BUILD)/handoff_parasitics.log 2>&1 || { tail -20 $(BUILD)/handoff_parasitics.log; exit 1; }
+	@echo "handoff: parasitics"
+
+define handoff_corner
+$(HANDOFF)/$(TOP)_$(1).spef: $(HANDOFF_RUN)/parasitics/$(1).spef | $(HANDOFF)
+	cp $$< $$@
+
+$(eval $(call inputs,handoff_lib_$(1),$(BUILD)/final.odb $(HANDOFF)/$(TOP)_$(1).spef flow/handoff.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS),$(PNR_VERSION)))
+$(HANDOFF)/$(TOP)_$(1).lib: $(BUILD)/handoff_lib_$(1).inputs | $(HANDOFF)
+	$$(call handoff_stage,lib_$(1),HANDOFF_VIEW=liberty HANDOFF_CORNER=$(1) HANDOFF_SPEF=$(abspath $(HANDOFF))/$(TOP)_$(1).spef)
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
 
 .PHONY: final-timing
 final-timing: $(addprefix $(BUILD)/final_,$(addsuffix _timing.txt,$(TIMING_RUNS)))

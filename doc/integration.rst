@@ -46,4 +46,32 @@ With test_mode high every clock tree runs from core_clk and every reset follows 
 Deliverables
 ------------
 
-The flow ends at detailed placement today, so the hand-off views (GDS, LEF, Liberty, netlist, SPEF) are not built yet. The constraints of the three modes (func, bist, shift) are in constraints/.
+``make handoff`` builds the signed-off layout and writes its hand-off views into build/flow_eco/handoff, with a
+SHA256SUMS file over them. Every view is taken from the final database of the ECO build, the layout that sign-off
+judges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - cell_switch.gds
+     - The layout with seal ring, metal fill and Activ and GatPoly fill, the kit's cells and macros merged in
+   * - cell_switch.lef
+     - Abstract of the die: outline, the bond pads as pins on TopMetal2, and every routing layer blocked over the die
+   * - cell_switch.v, cell_switch.pg.v
+     - Netlist without fill cells and antenna diodes; the same with supply connections and the diodes, for
+       power-aware simulation and LVS
+   * - cell_switch_func.sdc, cell_switch_bist.sdc, cell_switch_shift.sdc
+     - The constraints of each mode, written flat from the final database with the clock trees propagated
+   * - cell_switch_<corner>.spef
+     - Parasitics of the final layout at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, from sign-off's
+       extraction, which its timing reads
+   * - cell_switch_<corner>.lib
+     - Timing model of the chip at each corner, written on that corner's parasitics with the functional
+       constraints
+
+The timing models are written without the board drive of the constraints, so the user's own drive and load apply
+at every pin. Their voltage map gives the I/O supply the core voltage, as the model writer does for every supply;
+the pads' own Liberty gives the real I/O levels. The model writer leaves out the exceptions that end on pins inside
+the chip (the bounds on the clock-domain crossings), so a model may be pessimistic on paths that they cover.
