@@ -1,11 +1,14 @@
 // Clock-crossing FIFO with Gray-coded pointers over 2*DEPTH states, so a depth that is not a power of two
-// still changes one pointer bit per step. The words are written in the write domain and read through a
-// multiplexer in the read domain, first word falling through. Only the clears, which come low only while
-// both domains are in reset, touch the pointers asynchronously. While either side is in reset the writer
-// takes no pushes and the reader follows the synchronized write pointer, which empties the FIFO.
+// still changes one pointer bit per step. The words are written in the write domain, each behind a clock
+// gate of its own unless WORD_GATES is off, and read through a multiplexer in the read domain, first word
+// falling through. Only the clears, which come low only while both domains are in reset, touch the
+// pointers asynchronously. While either side is in reset the writer takes no pushes and the reader follows
+// the synchronized write pointer, which empties the FIFO.
 module cdc_fifo #(
     parameter int WIDTH = 34,
     parameter int DEPTH = 8,
+    parameter bit WORD_GATES = 1'b1,
+    parameter int GATE_BITS = 8,
     localparam int SPACE_BITS = $clog2(DEPTH + 1)
 ) (
     input  logic                  write_clk,
@@ -21,7 +24,8 @@ module cdc_fifo #(
     input  logic                  read_block,
     input  logic                  read_pop,
     output logic [WIDTH-1:0]      read_data,
-    output logic                  read_valid
+    output logic                  read_valid,
+    input  logic                  scan_en
 );
 
     localparam int POINTER_BITS = $clog2(2 * DEPTH);
@@ -60,7 +64,13 @@ module cdc_fifo #(
         return ADDRESS_BITS'((index >= WORDS) ? index - WORDS : index);
     endfunction
 
-    logic [WIDTH-1:0]        storage [DEPTH];
+    // Words in equal parts, the last one padded
+    localparam int PARTS = (WIDTH + GATE_BITS - 1) / GATE_BITS;
+    localparam int PART_BITS = (WIDTH + PARTS - 1) / PARTS;
+
+    logic [PART_BITS-1:0]         storage [DEPTH][PARTS];
+    logic [PARTS*PART_BITS-1:0]   write_parts;
+    logic [PARTS*PART_BITS-1:0]   read_parts;
     logic [POINTER_BITS-1:0] write_code;
     logic [POINTER_BITS-1:0] read_code;
     logic [POINTER_BITS-1:0] write_code_seen;
@@ -109,16 +119,46 @@ module cdc_fifo #(
     end
 
     assign write_address = to_address(write_index);
+    assign write_parts = (PARTS * PART_BITS)'(write_data);
 
-    always_ff @(posedge write_clk or negedge write_clear_n) begin
-        if (!write_clear_n) begin
-            for (int i = 0; i < DEPTH; i++) begin
-                storage[i] <= '0;
+    // Storage
+    // With WORD_GATES a word is written through clock gates of its own, one for each part of at most GATE_BITS
+    // bits, so that each gate drives its flops as a leaf of the clock tree. Otherwise each word holds through a
+    // multiplexer.
+    for (genvar i = 0; i < DEPTH; i++) begin : g_word
+        logic word_write;
+
+        assign word_write = write_accept && write_address == ADDRESS_BITS'(i);
+
+        if (WORD_GATES) begin : g_gated
+            for (genvar p = 0; p < PARTS; p++) begin : g_part
+                logic part_clk;
+
+                clock_gate u_part_gate (
+                    .clk         (write_clk),
+                    .enable      (word_write),
+                    .scan_enable (scan_en),
+                    .gated_clk   (part_clk)
+                );
+
+                always_ff @(posedge part_clk or negedge write_clear_n) begin
+                    if (!write_clear_n) begin
+                        storage[i][p] <= '0;
+                    end else begin
+                        storage[i][p] <= write_parts[p * PART_BITS +: PART_BITS];
+                    end
+                end
             end
-        end else begin
-            for (int i = 0; i < DEPTH; i++) begin
-                if (write_accept && write_address == ADDRESS_BITS'(i)) begin
-                    storage[i] <= write_data;
+        end else begin : g_held
+            always_ff @(posedge write_clk or negedge write_clear_n) begin
+                if (!write_clear_n) begin
+                    for (int p = 0; p < PARTS; p++) begin
+                        storage[i][p] <= '0;
+                    end
+                end else if (word_write) begin
+                    for (int p = 0; p < PARTS; p++) begin
+                        storage[i][p] <= write_parts[p * PART_BITS +: PART_BITS];
+                    end
                 end
             end
         end
@@ -132,13 +172,17 @@ module cdc_fifo #(
 
     // An AND-OR multiplexer, so an address past DEPTH reads zero rather than an undefined word
     always_comb begin
-        read_data = '0;
+        read_parts = '0;
         for (int i = 0; i < DEPTH; i++) begin
             if (read_address == ADDRESS_BITS'(i)) begin
-                read_data = storage[i];
+                for (int p = 0; p < PARTS; p++) begin
+                    read_parts[p * PART_BITS +: PART_BITS] = storage[i][p];
+                end
             end
         end
     end
+
+    assign read_data = read_parts[WIDTH-1:0];
 
     // The flush load does not depend on the old read pointer, so a pointer disturbed by a reset
     // asserting near a clock edge is mended on the next cycle.

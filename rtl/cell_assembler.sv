@@ -44,7 +44,9 @@ module cell_assembler #(
   output logic                  count_partial,
   output logic                  count_empty,
   output logic                  count_uncorrectable,
-  output logic                  count_pool
+  output logic                  count_pool,
+
+  input  logic                  scan_en
 );
 
   // NUM_BEAMS range check
@@ -138,29 +140,57 @@ module cell_assembler #(
     end
   end
 
-  // Cell buffer, word 2k in the upper half of buffer word k
+  // Cell buffer, word 2k in the upper half of buffer word k. Each byte has a
+  // clock gate of its own, which drives its eight flops as a leaf of the clock
+  // tree. The two low bytes of half 0 also take the outgoing label.
+  logic [7:0]       buffer_byte [16][4];
+  logic [15:0]      half_write;
+  logic [15:0]      label_value;
   logic [7:0][63:0] buffer;
   logic [3:0]       word_slot;
 
-  assign word_slot = pop_start ? 4'd0 : word_count[3:0];
+  assign word_slot   = pop_start ? 4'd0 : word_count[3:0];
+  assign label_value = 16'(lookup_label);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      buffer <= '0;
-    end
-    else begin
-      if (pop_start || pop_data) begin
-        if (word_slot[0]) begin
-          buffer[word_slot[3:1]][31:0] <= word_value;
+  for (genvar h = 0; h < 16; h++) begin : g_half
+    assign half_write[h] = (pop_start || pop_data) && word_slot == 4'(h);
+
+    for (genvar b = 0; b < 4; b++) begin : g_byte
+      logic       byte_write;
+      logic [7:0] byte_value;
+      logic       byte_clk;
+
+      if (h == 0 && b < 2) begin : g_label
+        assign byte_write = half_write[h] || result_accepted;
+        assign byte_value = result_accepted ? label_value[8 * b +: 8] : word_value[8 * b +: 8];
+      end
+      else begin : g_data
+        assign byte_write = half_write[h];
+        assign byte_value = word_value[8 * b +: 8];
+      end
+
+      clock_gate u_byte_gate (
+        .clk         (clk),
+        .enable      (byte_write),
+        .scan_enable (scan_en),
+        .gated_clk   (byte_clk)
+      );
+
+      always_ff @(posedge byte_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          buffer_byte[h][b] <= '0;
         end
         else begin
-          buffer[word_slot[3:1]][63:32] <= word_value;
+          buffer_byte[h][b] <= byte_value;
         end
       end
-      if (result_accepted) begin
-        buffer[0][47:32] <= 16'(lookup_label);
-      end
     end
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_buffer_word
+    assign buffer[k] = {buffer_byte[2 * k][3], buffer_byte[2 * k][2], buffer_byte[2 * k][1], buffer_byte[2 * k][0],
+                        buffer_byte[2 * k + 1][3], buffer_byte[2 * k + 1][2], buffer_byte[2 * k + 1][1],
+                        buffer_byte[2 * k + 1][0]};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -21,6 +21,7 @@ module channel_tx (
     input  logic        fifo_reset_link_n,
     input  logic        core_in_reset_link,
     input  logic        test_mode,
+    input  logic        scan_en,
     input  logic        dl_hold,
     output logic        dl_clk,
     output logic [3:0]  dl_data,
@@ -126,7 +127,8 @@ module channel_tx (
         .read_block    (core_in_reset_link),
         .read_pop      (fifo_pop),
         .read_data     (fifo_data),
-        .read_valid    (fifo_valid)
+        .read_valid    (fifo_valid),
+        .scan_en       (scan_en)
     );
 
     // Hold from the receiver

@@ -213,7 +213,8 @@ module switch_core #(
             .link_in_reset_core (link_in_reset_core),
             .fifo_data          (fifo_data[u]),
             .fifo_valid         (fifo_valid[u]),
-            .fifo_pop           (fifo_pop[u])
+            .fifo_pop           (fifo_pop[u]),
+            .scan_en            (scan_en)
         );
 
         cell_assembler #(
@@ -250,7 +251,8 @@ module switch_core #(
             .count_partial       (count_partial[u]),
             .count_empty         (count_empty[u]),
             .count_uncorrectable (count_uncorrectable[u]),
-            .count_pool          (count_pool_assembler[u])
+            .count_pool          (count_pool_assembler[u]),
+            .scan_en             (scan_en)
         );
     end
 
@@ -640,6 +642,7 @@ module switch_core #(
             .fifo_reset_link_n  (fifo_reset_link_n),
             .core_in_reset_link (core_in_reset_link),
             .test_mode          (test_mode),
+            .scan_en            (scan_en),
             .dl_hold            (dl_hold[c]),
             .dl_clk             (dl_clk[c]),
             .dl_data            (dl_data[c]),

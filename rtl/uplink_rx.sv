@@ -22,7 +22,8 @@ module uplink_rx (
     input  logic        link_in_reset_core,
     output logic [33:0] fifo_data,
     output logic        fifo_valid,
-    input  logic        fifo_pop
+    input  logic        fifo_pop,
+    input  logic        scan_en
 );
 
     logic [3:0]  capture_data;
@@ -166,9 +167,12 @@ module uplink_rx (
     assign push = word_push || abort_push;
     assign push_data = abort_push ? {1'b1, 1'b0, 29'd0, cause_now} : {1'b0, nibble_count[6:3] == 4'd0, word_shift, capture_data};
 
+    // Clock gates would deepen the link tree past the 2.2 ns that the ready outputs allow, so the words of this FIFO
+    // hold through multiplexers.
     cdc_fifo #(
-        .WIDTH (34),
-        .DEPTH (8)
+        .WIDTH      (34),
+        .DEPTH      (8),
+        .WORD_GATES (1'b0)
     ) u_fifo (
         .write_clk     (link_clk),
         .write_clear_n (fifo_reset_link_n),
@@ -183,7 +187,8 @@ module uplink_rx (
         .read_block    (link_in_reset_core),
         .read_pop      (fifo_pop),
         .read_data     (fifo_data),
-        .read_valid    (fifo_valid)
+        .read_valid    (fifo_valid),
+        .scan_en       (scan_en)
     );
 
 endmodule

@@ -83,7 +83,8 @@ module cdc_fifo_tb;
         .read_block    (link_in_reset_core),
         .read_pop      (up_pop),
         .read_data     (up_read_data),
-        .read_valid    (up_valid)
+        .read_valid    (up_valid),
+        .scan_en       (1'b0)
     );
 
     // Channel shape: core writes, link reads
@@ -116,7 +117,8 @@ module cdc_fifo_tb;
         .read_block    (core_in_reset_link),
         .read_pop      (down_pop),
         .read_data     (down_read_data),
-        .read_valid    (down_valid)
+        .read_valid    (down_valid),
+        .scan_en       (1'b0)
     );
 
     // Scoreboards: sequence number and the reset count when it was pushed. A word pushed while a reset

@@ -80,7 +80,8 @@ module link_tb;
         .link_in_reset_core (link_in_reset_core),
         .fifo_data          (fifo_data),
         .fifo_valid         (fifo_valid),
-        .fifo_pop           (fifo_pop)
+        .fifo_pop           (fifo_pop),
+        .scan_en            (1'b0)
     );
 
     // Channel under test
@@ -115,6 +116,7 @@ module link_tb;
         .fifo_reset_link_n  (fifo_reset_link_n),
         .core_in_reset_link (core_in_reset_link),
         .test_mode          (test_mode),
+        .scan_en            (1'b0),
         .dl_hold            (dl_hold),
         .dl_clk             (dl_clk),
         .dl_data            (dl_data),

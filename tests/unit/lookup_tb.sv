@@ -163,7 +163,8 @@ module lookup_tb #(
       .count_partial       (count_partial[u]),
       .count_empty         (count_empty[u]),
       .count_uncorrectable (count_uncorrectable[u]),
-      .count_pool          (count_pool[u])
+      .count_pool          (count_pool[u]),
+      .scan_en             (1'b0)
     );
 
     // FIFO model: a word once shown stays until popped
