@@ -288,9 +288,10 @@ foreach chain {0 1 2 3} segment $chain_units {
 # Scan enable tree
 # The enable is static in every mode, so the buffers that placement hung on it are taken off and a tree is built in
 # the order of the walk: each buffer drives up to its fanout of consecutive loads and stands on the load nearest
-# their middle. Repair sizes it further.
+# their middle. The clock gates' test enables come after the flops. Repair sizes it further.
 set scan_enable [pad_net u_pad_scan_en p2c]
 set old_buffers {}
+set gates {}
 set nets [list $scan_enable]
 while {[llength $nets]} {
     set net [lindex $nets 0]
@@ -303,8 +304,10 @@ while {[llength $nets]} {
         if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
             lappend old_buffers $inst
             lappend nets [output_net $inst]
+        } elseif {[[$iterm getMTerm] getName] eq "SCE" && [[$inst getMaster] getName] eq $clock_gate_cell} {
+            lappend gates $inst
         } elseif {[[$iterm getMTerm] getName] ne "SCE" || [[$inst getMaster] getName] ni $twins} {
-            error "scan: the scan enable reaches [$inst getName], which is no scan flop"
+            error "scan: the scan enable reaches [$inst getName], which is neither a scan flop nor a clock gate"
         }
     }
 }
@@ -314,12 +317,18 @@ foreach inst $old_buffers {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
 }
-foreach flop $flops {
-    [$flop findITerm SCE] disconnect
+foreach inst [concat $flops $gates] {
+    [$inst findITerm SCE] disconnect
 }
 
-# Loads are kept as {iterm location}, from the flops in walk order up to the buffers of each level
+# Loads are kept as {iterm location}, from the flops in walk order up to the buffers of each level. The gates follow
+# in bands of the strip height from the south, west to east in each band.
 set loads [lmap flop [concat {*}$units] { list [$flop findITerm SCE] [centre $flop] }]
+set band [expr {round($scan_strip_height * [$block getDefUnits])}]
+set gate_loads [lmap gate $gates { list [$gate findITerm SCE] [centre $gate] [expr {[lindex [centre $gate] 1] / $band}] }]
+foreach load [lsort -integer -index 2 [lsort -integer -index {1 0} $gate_loads]] {
+    lappend loads [lrange $load 0 1]
+}
 set level 0
 set buffers 0
 while {[llength $loads] > $scan_enable_fanout} {
@@ -354,7 +363,7 @@ while {[llength $loads] > $scan_enable_fanout} {
 foreach load $loads {
     [lindex $load 0] connect $scan_enable
 }
-puts "scan: enable tree of $buffers buffers in $level levels under the pad, in place of [llength $old_buffers] ($inverters inverters)"
+puts "scan: enable tree of $buffers buffers in $level levels under the pad for [llength $flops] flops and [llength $gates] clock gates, in place of [llength $old_buffers] ($inverters inverters)"
 
 # Chain file for the scan shift check
 set out [open $build/scan_chains.txt w]

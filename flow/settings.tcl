@@ -75,6 +75,9 @@ set min_routing_layer Metal2
 # router's rules do not know.
 set max_routing_layer TopMetal1
 
+# Clock gate of the RTL's wrapper, whose test enable joins the scan enable tree
+set clock_gate_cell sg13g2_slgcp_1
+
 # Scan twins of the flops that synthesis uses
 set scan_twins {
     sg13g2_dfrbp_1 sg13g2_sdfrbp_1
