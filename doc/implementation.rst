@@ -268,10 +268,12 @@ mux's scan input serves the shift alone. A scan hop that starts on a net with a 
 scan output mux, leaves through a buffer beside its driver. Without these 33 buffers the hops loaded the downlink
 output registers with up to 0.18 pF, and dl1_clk and dl2_clk missed by 0.1 ns at placement.
 
-The scan enable buffers that global placement had hung on the scan_en net (2,898 cells in up to 38 levels, over a
+The scan enable buffers that global placement had hung on the scan_en net (2,934 cells in up to 38 levels, about a
 third of them inverters) are replaced by a tree built in the walk's order. Each buffer drives eight consecutive
-loads, the library's fanout limit, and stands on the load nearest their middle: 2,277 buffers in four levels
-(sg13g2_buf_1 at the flops, then buf_2, buf_4 and buf_8) for 15,931 flops. The electrical repair before detailed
+loads, the library's fanout limit, and stands on the load nearest their middle. The test enables of the 688 clock
+gates follow the flops, in bands of the strip height from the south and west to east in each band, so that every
+gate is open in shift. The tree has 2,376 buffers in four levels (sg13g2_buf_1 at the loads, then buf_2, buf_4 and
+buf_8) for 15,933 flops and the gates. The electrical repair before detailed
 placement sizes it further. The stage writes the chain file for the scan shift check (``scan_chains.txt``) and its
 netlist.
 
@@ -378,6 +380,14 @@ registers drive the output pads, whose shift budget asks for 2.0 ns of hold afte
 into 10 pF takes only about 1.3 ns at the fast corner. Each mux's test input is therefore hung on the tap of the
 core tree that clocks its registers 1.3 ns (at slow) after the mean core register arrival. A tap is a net of the
 core tree with room for one more load.
+
+The storage of the channel FIFOs and of the cell assemblers' buffers is written through 688 clock gates
+(sg13g2_slgcp_1 behind clock_gate), one for each byte, with the test enable on scan_en. A gate for eight flops
+drives them as a leaf of the tree, so the gated flops lie no deeper than the rest. Gates over whole words of 32 or
+65 bits needed one or two levels of buffers below them, and the tree builder then deepened every branch to match.
+At the tree stage core_clk insertion was 3.21 ns without gates, 3.46 ns with a gate for each word and 3.41 ns with
+one for each 40 bits, against 3.15 ns with one for each byte. The uplink FIFOs have no gates, because gates in the
+link tree took its insertion from 2.06 to 2.42 ns, over the 2.2 ns that the ready outputs allow.
 
 The macros' input hold (A_DIN 1.04 ns, A_ADDR 0.91 ns at slow) exceeds a flop's clock to output, so the 24 macro
 clock pins (A_CLK and A_BIST_CLK of the twelve macros) are taken off the core net before the register tree is built.

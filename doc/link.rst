@@ -292,7 +292,7 @@ Scan output. Scan chain N leaves on dlN_data[0]. u_scan_out_mux (scan_out_mux, o
 Clock-crossing FIFO
 -------------------
 
-cdc_fifo has parameters WIDTH and DEPTH. The storage is a register array written in the write domain and read through an AND-OR multiplexer in the read domain, with the first word falling through (read_valid with read_data, read_pop to take it). The AND-OR form reads zero for an address past DEPTH, which only an illegal code could give, so the netlist and the simulation agree there. The write side reports write_space, the free words as it sees them. A push without space and a pop without read_valid are ignored.
+cdc_fifo has parameters WIDTH, DEPTH, WORD_GATES and GATE_BITS. The storage is a register array written in the write domain and read through an AND-OR multiplexer in the read domain, with the first word falling through (read_valid with read_data, read_pop to take it). With WORD_GATES set (the channel FIFOs) each word is split into parts of at most GATE_BITS bits (8), and each part is written through a clock gate of its own whose enable is the push to that word. Each gate then drives its eight flops as a leaf of the core clock tree, so the gated flops sit no deeper in the tree than the others. The uplink FIFOs clear WORD_GATES and hold each word through a multiplexer instead, because gates in the link tree would push the ready outputs' clock past its 2.2 ns. The AND-OR form reads zero for an address past DEPTH, which only an illegal code could give, so the netlist and the simulation agree there. The write side reports write_space, the free words as it sees them. A push without space and a pop without read_valid are ignored.
 
 .. list-table::
    :header-rows: 1

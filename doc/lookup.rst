@@ -6,7 +6,7 @@ Each uplink has a cell assembler (u_assembler0 to u_assembler3) on the read side
 Cell assembly
 -------------
 
-A cell is 16 FIFO words. The assembler pops a word whenever the FIFO shows one, except while its buffer holds a complete cell that has not been written yet, while link_in_reset_core is high and while datapath_stop is high. Word 2k goes into the upper half and word 2k+1 into the lower half of buffer word k, so buffer word k holds bytes 8k to 8k+7 of the cell, the first byte in bits 63:56.
+A cell is 16 FIFO words. The assembler pops a word whenever the FIFO shows one, except while its buffer holds a complete cell that has not been written yet, while link_in_reset_core is high and while datapath_stop is high. Word 2k goes into the upper half and word 2k+1 into the lower half of buffer word k, so buffer word k holds bytes 8k to 8k+7 of the cell, the first byte in bits 63:56. Each byte of the buffer is written through a clock gate of its own (clock_gate, with the test enable on scan_en), which opens in the cycle that the byte's word is popped. The two bytes that take the outgoing label open for the label as well.
 
 .. list-table::
    :header-rows: 1
