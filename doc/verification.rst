@@ -84,7 +84,7 @@ Runs
      - Node 12 injection with the scrubber off. One bit in a table entry: 5 cells delivered, corrected counter exactly 5, the entry reads back corrected with bit 30. Two bits: 4 cells dropped and counted as uncorrectable, bit 31 on read-back, and cells flow after a rewrite. One bit in descriptor memory 0 and in the reference counts with the scrubber on: cells delivered, corrected counter moves. Two bits in each descriptor memory and in the reference counts in mid-traffic: queue memory restart (status bit 2, enables cleared, beam maps kept, initialization again), no copy on a wrong beam, no cell before the uplinks are enabled again, then traffic flows. Then single errors in 16 idle entries, scrubbed at interval 1 while all four uplinks send cells cut after their first word (a lookup about every other cycle): the corrected counter moves by exactly 16, every entry reads back as written without bit 30, and every cut cell is counted as partial. Sixteen ring reads of entries that none of these cells uses are taken between their lookups, and each must return its own entry. One entry is given a single error twice at interval 32: the two corrections are one pass of 512 steps apart (136.5 us, within 6 us). Last, every node 12 register is read back after a write to each of them in turn: only the register written changes, and the four uncorrectable counters, each holding a count, still hold them until their own write.
      - S3
    * - test=reset_link seed=7
-     - Six link resets of 640 ns with every channel held and cells queued: one with uplink 0 one word short of a full cell, one just before a core_clk edge, others at random phases. Ready must fall within 30 ns and no downlink nibble may appear during the reset. Queued cells must all leave afterwards (at most 3 a channel may be lost in the downlink buffers), partial counts only cut cells, and status bit 3 is set by the resets and clears. It is cleared before them by a write that stays the access held in node 0 until the status is read again. Last, in test mode with all three clock pins driven by one 40 ns clock, a copy for each channel is held behind dlN_hold, core_rst_n and link_rst_n fall together and rise in the same instant, and no nibble may leave afterwards, because every FIFO clear then follows the pads. Then a read of node 4 meets core_rst_n alone, which in test mode leaves its handshake open until the reset ends, so the next frame finds node 4 busy and its reply must carry data 0. The read must then end with status 01 and the cleared counter.
+     - Six link resets of 640 ns with every channel held and cells queued: one with uplink 0 one word short of a full cell, one just before a core_clk edge, others at random phases. Ready must fall within 30 ns and no downlink nibble may appear during the reset. Queued cells must all leave afterwards (at most 3 a channel may be lost in the downlink buffers), partial counts only cut cells, and status bit 3 is set by the resets and clears. It is cleared before them by a write that stays the access held in node 0 until the status is read again. Then nine pairs of link resets: the first empties the channel FIFOs with cells queued, and the second comes 19 to 27 core cycles after the first ends, so it cuts the first burst of every channel after 0 to 8 words. Each channel must then send three cells or more, and over the nine pairs a cell starts on every word of each channel FIFO. Last, in test mode with all three clock pins driven by one 40 ns clock, a copy for each channel is held behind dlN_hold, core_rst_n and link_rst_n fall together and rise in the same instant, and no nibble may leave afterwards, because every FIFO clear then follows the pads. Then a read of node 4 meets core_rst_n alone, which in test mode leaves its handshake open until the reset ends, so the next frame finds node 4 busy and its reply must carry data 0. The read must then end with status 01 and the cleared counter.
      - R2, S2
    * - test=reset_core seed=8 and seed=12
      - Core resets of 640 ns in mid-traffic at random phases, one with the assembler one word short. A table write in the first ring cycle after the reset ends must return status 11 and leave the entry empty, and work after initialization. An identity read in the first ring cycle after a reset must succeed. Registers read their reset values, no cell leaves until the table is written and the uplinks enabled. Ten core resets swept across the cycles of a ring read and a ring write: the read returns the identity or status 11, the write is done whole or not at all and touches no other register.
@@ -143,9 +143,9 @@ These are the runs made in Verilator by the sign-off's bench check against the R
      - 2129 us
      - 6.5 s
    * - test=reset_link seed=7
-     - pass, one busy reply of node 4 across the core reset in test mode
-     - 936 us
-     - 2.1 s
+     - pass, one busy reply of node 4 across the core reset in test mode (422 checks)
+     - 1096 us
+     - about 2.8 s
    * - test=reset_core seed=8
      - pass (5 of the 10 cut accesses ended well, 5 failed)
      - 887 us
@@ -235,4 +235,4 @@ The sign-off's mutant check draws 30 mutants over all modules and 20 in control 
 Not covered
 -----------
 
-Gate-level runs were not made here. Scan, the scan clock and capture timing are not a bench matter. The decoder ignoring ready is tried only with a full buffer and with the descriptors short, and an overflow of the uplink FIFO itself is never reached. A link reset is not swept over every cycle of a transfer, only over six phases a run, and the ring resets over ten. NUM_BEAMS other than the default is read from the identity register and used, but only the default 12 was run. test_mode is set only in the last part of test=reset_link. The share of the copies that each channel takes of a beam that several channels serve is not checked, because the Cell switch interface asks only that each copy leaves on exactly one of them. The core clock is slowed to half its rate in test=reset_ring only. At 40 MHz an uplink at line rate already loses cells, which the interface does not cover, so the run stays at 60 MHz.
+Gate-level runs were not made here. Scan, the scan clock and capture timing are not a bench matter. The decoder ignoring ready is tried only with a full buffer and with the descriptors short, and an overflow of the uplink FIFO itself is never reached. A link reset is swept over the cycles of a channel's burst into its FIFO (nine offsets), but not over every cycle of an uplink's transfer, only over six phases a run, and the ring resets over ten. NUM_BEAMS other than the default is read from the identity register and used, but only the default 12 was run. test_mode is set only in the last part of test=reset_link. The share of the copies that each channel takes of a beam that several channels serve is not checked, because the Cell switch interface asks only that each copy leaves on exactly one of them. The core clock is slowed to half its rate in test=reset_ring only. At 40 MHz an uplink at line rate already loses cells, which the interface does not cover, so the run stays at 60 MHz.

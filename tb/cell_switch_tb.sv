@@ -220,6 +220,9 @@ module cell_switch_tb;
   realtime     reset_release_time;
   int          timing_reports;
 
+  // core_clk edges since core_rst_n rose, a fixed offset from the bank slot count modulo 8
+  int          core_edges;
+
   // ready monitors
   bit ready_forbidden [4];
   int ready_reports;
@@ -1236,6 +1239,15 @@ module cell_switch_tb;
 
   always @(posedge core_rst_n or posedge link_rst_n)
     reset_release_time = $realtime;
+
+  initial
+    core_edges = 0;
+
+  always @(posedge core_clk)
+    core_edges++;
+
+  always @(posedge core_rst_n)
+    core_edges = 0;
 
   for (genvar c = 0; c < 4; c++) begin : g_downlink_timing
     always @(dl_pins[c])

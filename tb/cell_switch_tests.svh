@@ -1097,6 +1097,97 @@
       ring_write(NODE_ECC, 9, (64 << 4) | 1);
     endtask
 
+    // link_rst_n alone while no uplink sends: cells in the channel buffers may be lost
+    task automatic quiet_link_reset_assert();
+      set_link_reset(0);
+      downlink_cut_allowed = 1;
+      forbid_ready_after(30.0);
+      #20.0;
+      downlink_quiet = 1;
+    endtask
+
+    task automatic quiet_link_reset_release();
+      set_link_reset(1);
+      downlink_quiet = 0;
+      for (int u = 0; u < 4; u++)
+        ready_forbidden[u] = 0;
+      for (int c = 0; c < 4; c++)
+        rx_position[c] = 0;
+      downlink_cut_allowed = 0;
+    endtask
+
+    // 1 ns after the next core edge whose count is the given phase
+    task automatic wait_core_phase(int phase);
+      do begin
+        @(posedge core_clk);
+        #1.0;
+      end while (core_edges % 8 != phase);
+    endtask
+
+    // A cell enters its channel FIFO of 12 words as one burst of 8 words, so in steady traffic a cell
+    // starts only on FIFO words 0, 8 and 4, and a link reset with the channels held cuts no burst. Here a
+    // first reset empties the FIFOs with cells queued, and a second one cuts the burst that every channel
+    // then takes, one core cycle later each time, so that the cells after the cuts start on every word.
+    task automatic cut_first_bursts(ref int lost_allowance);
+      int beams_here[4];
+
+      for (int c = 0; c < 4; c++)
+        beams_here[c] = (num_beams - c + 3) / 4;
+
+      for (int delay = 19; delay <= 27; delay++) begin
+        realtime asserted;
+        int received[4];
+
+        // a backlog behind the holds, uplink u to channel u
+        set_holds(1);
+        for (int u = 0; u < 4; u++)
+          for (int k = 0; k < 6; k++)
+            void'(send_cell(u, unicast_entry(u + 4 * rng.below(beams_here[u]))));
+        wait_sent(100);
+        #1000.0;
+
+        // The release on phase 4 of the edge count, near the start of a bank slot, puts the channels' ready
+        // in the middle of a matching window, so their first bursts are written on core edges 22 to 29
+        // after it. The second reset blocks the writer two edges after it asserts, so delays of 19 to 27
+        // cycles cut those bursts after 0 to 8 words.
+        asserted = $realtime;
+        quiet_link_reset_assert();
+        #(asserted + 640.0 - $realtime);
+        wait_core_phase(4);
+        quiet_link_reset_release();
+        repeat (delay)
+          @(posedge core_clk);
+        #1.0;
+        asserted = $realtime;
+        quiet_link_reset_assert();
+        #(asserted + 640.0 - $realtime);
+        quiet_link_reset_release();
+
+        // at most two cells a channel in the full FIFOs at the first reset, and the cut one
+        lost_allowance += 12;
+
+        // three cells or more on every channel after the cut
+        for (int c = 0; c < 4; c++)
+          received[c] = rx_cells[c];
+        set_holds(0);
+        for (int u = 0; u < 4; u++)
+          for (int k = 0; k < 2; k++)
+            void'(send_cell(u, unicast_entry(u + 4 * rng.below(beams_here[u]))));
+        wait_sent(100);
+        for (int c = 0; c < 4; c++) begin
+          realtime limit;
+          limit = $realtime + 20000.0;
+          while (rx_cells[c] < received[c] + 3 && $realtime < limit)
+            #100.0;
+          check(rx_cells[c] >= received[c] + 3,
+                $sformatf("channel %0d sent %0d cells after a link reset %0d core cycles after the previous one, expected 3 or more",
+                          c, rx_cells[c] - received[c], delay));
+        end
+      end
+      wait_settled(300, "cut bursts");
+      model.flush_all();
+    endtask
+
     // link reset alone, in mid-traffic with cells queued
     task automatic test_reset_link();
       counter_snapshot start_counts;
@@ -1187,6 +1278,7 @@
         wait_settled(300, "link reset");
         model.flush_all();
       end
+      cut_first_bursts(lost_allowance);
 
       for (int u = 0; u < 4; u++)
         partial_allowance[u] = 0;
@@ -1195,8 +1287,8 @@
       last_counts = end_counts;
       last_counts_valid = 1;
       check(model.missed_firm() <= lost_allowance,
-            $sformatf("%0d copies of queued cells lost over %0d link resets, at most 3 a channel may sit in a downlink buffer",
-                      model.missed_firm(), iterations));
+            $sformatf("%0d copies of queued cells lost in the link resets, %0d allowed: at most 3 a channel may sit in a downlink buffer",
+                      model.missed_firm(), lost_allowance));
       for (int u = 0; u < 4; u++) begin
         int cells;
         int partial;
