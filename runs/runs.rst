@@ -129,6 +129,14 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - as the first ECO build
      - density 30 of 30 rules (make density); kit metal and fill tables 0; sign-off run 23 ended for memory; kit deck: Pad.fR 1,045, metal1_pin_Offgrid 17,804 (16,780 in the kit's SRAM and pad layouts)
      - 90,618 instances, 55.3% (run 18)
+   * - Clock gates on the FIFO and buffer storage (commit 0c9ae0f)
+     - new synthesis to ECO, final database, GDS; sign-off runs 24 to 26 (no decks)
+     - +0.088 (sign-off run 24, func and bist at slow)
+     - 0
+     - +0.105 ns at fast (sign-off run 24, every mode)
+     - none short of tracks; 1,664 over the adjusted capacity
+     - 0 (sign-off routing, run 24); decks not run by sign-off
+     - 77,435 instances, 55.5%, die 3,138 um
 
 Records
 -------
@@ -145,3 +153,4 @@ Records
 - Signal routing below TopMetal2 (2026-12-24-topmetal1-route.rst)
 - Remaining checks and decks on the committed layout (2026-12-24-committed-layout.rst)
 - Metal fill for the density windows (2026-12-25-metal-fill-density.rst)
+- Clock gates on the FIFO and buffer storage (2026-12-25-clock-gates.rst)
