@@ -97,12 +97,12 @@ rounded up to whole rows (3.78 um) and sites (0.48 um). Around the core lies a b
 the pads (180 um), the bond pads (70 um) and the seal ring offset (70 um), so the die side is the core side plus
 2 x 380 um. The die is square as well.
 
-With the present RTL at its default of 16 beams, synthesis gives 1.560 mm2 of standard cells (counted with the scan
-twins) and the macros take 1.520 mm2, so
+With the present RTL (NUM_BEAMS 12, clock gates on the FIFO and buffer storage), synthesis gives 1.420 mm2 of
+standard cells (counted with the scan twins) and the macros take 1.520 mm2, so
 
-    side = sqrt(3.079 mm2 / 0.52) = 2,433 um
+    side = sqrt(2.939 mm2 / 0.52) = 2,377.5 um
 
-which rounds to a core of 2,434.56 x 2,434.32 um (644 rows) and a die of 3,195 um. That is larger than the 2.9 mm
+which rounds to a core of 2,377.92 x 2,377.62 um (629 rows) and a die of 3,138 um. That is larger than the 2.9 mm
 of the plan, because the plan assumed about 1.0 mm2 of standard cells.
 
 Pad ring
@@ -398,11 +398,11 @@ discrete, and in the runs so far the lead ended between 0.92 and 1.05 ns.
 
 After the trees the constraints are read again with ``::clock_tree_built`` set, so that the port budgets count from
 the trees' mean arrivals. Setup is repaired at slow and hold at fast, with a hold margin of 0.1 ns for the SRAM
-inputs (182 hold buffers), and detailed placement follows.
+inputs (259 hold buffers), and detailed placement follows.
 
 The chain hops between domains are out of the hold check in the mission modes. In shift they are timed, and with
 the link and ring registers clocked after the core registers, a hop from a core register into a link or ring
-register misses hold. ``flow/scan_hold.tcl`` repairs them with the shift constraints (3,132 delay cells at 1,049 scan
+register misses hold. ``flow/scan_hold.tcl`` repairs them with the shift constraints (2,491 delay cells at 851 scan
 inputs). It keeps the output ports out of that repair, because a delay in front of an output pad would cost the
 downlinks their functional setup. Timing is then reported by ``flow/timing.tcl`` for each mode and corner in a
 session of its own, because with both corners loaded a generated clock's latency mixes them.
@@ -418,26 +418,26 @@ session of its own, because with both corners loaded a generated clock's latency
      - Target
    * - core_clk
      - 13,382
-     - 3.238
-     - 0.476
-     - 3.003
+     - 3.147
+     - 0.482
+     - 2.887
      - insertion 3.5, skew 0.7
    * - link_clk
      - 1,730
-     - 2.143
-     - 0.296
-     - 1.995
+     - 2.194
+     - 0.302
+     - 2.036
      - insertion 2.2
    * - ring_clk
-     - 819
-     - 2.044
-     - 0.262
-     - 1.913
+     - 821
+     - 1.845
+     - 0.240
+     - 1.726
      -
 
 Insertion is the latest late arrival at a register from the clock's pad, and skew the latest late less the earliest
 early arrival, so both include the 5% derates. The link port registers of all eight port groups stand within
-0.022 ns of the link mean. The twelve macros are clocked at 2.05 to 2.09 ns, 0.92 to 0.95 ns ahead of the mean core
+0.027 ns of the link mean. The twelve macros are clocked at 1.98 to 2.01 ns, 0.88 to 0.91 ns ahead of the mean core
 register arrival.
 
 .. list-table::
@@ -449,30 +449,30 @@ register arrival.
      - shift setup at slow (ns)
      - shift hold at fast (ns)
    * - core_clk
-     - 0.663
+     - 1.075
      - 0.100
-     - 8.547
+     - 8.677
      - 0.100
    * - link_clk
-     - 1.303
-     - 0.159
+     - 0.601
+     - 0.116
      -
      -
    * - ring_clk
-     - 4.254
-     - 0.163
+     - 4.475
+     - 0.168
      -
      -
    * - dl0_clk to dl3_clk
-     - 0.558 to 0.742
-     - 3.149 to 3.250
+     - 0.535 to 0.651
+     - 3.137 to 3.285
      -
      -
    * - recovery and removal
-     - 0.861
-     - 0.369
-     - 7.735
-     - 1.652
+     - 1.471
+     - 0.347
+     - 9.704
+     - 0.933
 
 No endpoint fails in either mode at either corner, so every TNS is 0. The shift rows hold every register, since all
 run on core_clk there. The downlinks gain about 0.5 ns of setup over placement because the link tree's falling edge,
@@ -485,14 +485,15 @@ Global routing (``flow/global_route.tcl``) uses Metal2 to TopMetal1 on the floor
 0.65 on Metal2, 0.5 on Metal3 and 0.15 above, so that Metal2 and Metal3 keep room for pin access. Slew, load and
 setup are repaired on the routes' parasitics and the changed nets routed again. The bank array needs room for the
 wires from the crossbars above it to the lower pair of rows, since the SRAMs block Metal1 to Metal4: the gap between
-the bank columns is 60 um and each bank channel 130 um. With these, no gcell edge is short of real tracks, and about
-2,200 tracks on 1,700 edges exceed the adjusted capacity, in the column gap and at the east end of the upper channel.
-The count moves by several hundred tracks with small changes of placement (1,249 to 2,255 over the last four builds).
+the bank columns is 60 um and each bank channel 130 um. With these, no gcell edge is short of real tracks, and
+1,664 tracks on 853 edges exceed the adjusted capacity, most of them over the upper bank pair and its channel and
+heaviest at the channel's east end. The count moves by several hundred tracks with small changes of placement (1,249
+to 2,255 over the builds before the clock gates).
 
 Detailed routing (``flow/detail_route.tcl``) routes on the global route's guides and cures antennas with jumpers and
 diodes. On the full design it takes under two minutes on 8 threads and leaves no violation and no antenna fault. The
-wire comes to 6.3 m with 743,000 vias. The pad straps' TopVia2 arrays leave out the parts near the grid generator's
-own cuts on the ring, which otherwise gave 294 cut shorts and cut spacing faults.
+wire comes to 6.0 m with 679,000 vias (sign-off run 24). The pad straps' TopVia2 arrays leave out the parts near
+the grid generator's own cuts on the ring, which otherwise gave 294 cut shorts and cut spacing faults.
 
 The last violations are repaired as an ECO on the routed database by ``tools/route_repair.tcl``, one mode a session:
 first the chains' hold in shift at both corners, then setup and the slew and load limits in func at the slow corner,
@@ -696,11 +697,11 @@ All figures here come from the present RTL at 12 beams, with every stage run by 
    * - ``make early`` (sign-off early run)
      - about 7 minutes
 
-Synthesis gives 70,694 cells, 15,931 of them registers (84 pads and 12 macros included). After the scan swap, the
-scan enable tree, repair and tie cells, 82,196 standard cells are placed (1.58 mm2), and after the clock trees and
-the hold repairs of both modes 88,454 (1.68 mm2, 55.1% utilization). That is well over the plan's 32,000 placed
-instances. Sign-off's size check bounds the synthesized logic at 1.5 times the targets' 64,000 cells, which the
-70,694 synthesized cells meet.
+Synthesis gives 58,798 cells, 15,933 of them registers and 688 clock gates (84 pads and 12 macros included). After
+the scan swap, the scan enable tree, repair and tie cells, 69,577 standard cells are placed (1.50 mm2), and after the
+clock trees and the hold repairs of both modes 75,339 (1.59 mm2, 55.2% utilization). That is well over the plan's
+32,000 placed instances. Sign-off's size check bounds the synthesized logic at 1.5 times the targets' 64,000 cells,
+which the 58,798 synthesized cells meet.
 
 ``make ci-flow`` passes on the stitched database: every mode's constraints match, check_setup is clean apart from the
 forwarded clocks' own ports, both core nets form one grid with every supply pin connected, and the floorplan and scan

@@ -30,7 +30,8 @@ Outline
 
 The outline is frozen with the RTL. The core is square at 52% utilization of the placed design's cells and macros,
 with every flop counted at its scan twin's area since all of them are swapped after the floorplan. The die adds the
-pad ring to the core on every side.
+pad ring to the core on every side. The figures below are those of the RTL with clock gates on the FIFO and buffer
+storage, which changed after the first freeze.
 
 .. list-table::
    :header-rows: 1
@@ -38,18 +39,18 @@ pad ring to the core on every side.
    * - Item
      - Value
    * - Standard cells of the synthesized netlist, flops at their scan twins
-     - 1,497,651 um2
+     - 1,419,581 um2
    * - Twelve SRAM macros
      - 1,519,699 um2
    * - Core side at 52%
-     - sqrt(3,017,350 / 0.52) = 2,408.9 um, rounded up to 638 rows of 3.78 um (2,411.64 um) and 5,025 sites of
-       0.48 um (2,412.00 um)
+     - sqrt(2,939,280 / 0.52) = 2,377.5 um, rounded up to 629 rows of 3.78 um (2,377.62 um) and 4,954 sites of
+       0.48 um (2,377.92 um)
    * - Ring band, pad, bond pad and seal ring band on each side
      - 60 + 180 + 70 + 70 = 380 um
    * - Die
-     - 2,412.00 + 2 x 380 = 3,172 um square, die_area_um2 10,061,584
+     - 2,377.92 + 2 x 380 = 3,138 um square (rounded up), die_area_um2 9,847,044
    * - Core area
-     - 5,816,876 um2 (core_area_um2)
+     - 5,653,790 um2 (core_area_um2)
 
 After the scan enable tree, the clock trees and the repairs the core is 55% full.
 

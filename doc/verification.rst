@@ -145,7 +145,7 @@ These are the runs made in Verilator by the sign-off's bench check against the R
    * - test=reset_link seed=7
      - pass, one busy reply of node 4 across the core reset in test mode (422 checks)
      - 1096 us
-     - about 2.8 s
+     - 4.7 s
    * - test=reset_core seed=8
      - pass (5 of the 10 cut accesses ended well, 5 failed)
      - 887 us

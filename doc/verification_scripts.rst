@@ -417,6 +417,16 @@ Results
        area; every global rule passed (run record Metal fill for the density windows)
    * - layer density of the committed GDS with the new metal fill (55 min)
      - PASS, 30 of 30 rules; Metal2's worst window 28.89%, Activ 35.71% and GatPoly 15.42% of the chip
+   * - layer density of the GDS with clock gates on the FIFO and buffer storage (88 min on 4 threads)
+     - PASS, 30 of 30 rules; Metal2's worst window 29.59%, Activ 35.66% and GatPoly 15.40% of the chip
+   * - scan shift and four-state on the final netlist of that layout
+     - PASS, chains of 3,983, 3,983, 3,984 and 3,983 flops, every bit equal; no control output unknown
+   * - clock tree and scan capture timing on sign-off run 24's parasitics (``make clock-tree``,
+       ``make capture-timing``)
+     - PASS; core_clk insertion 3.118 ns, skew 0.593 ns, macros 0.91 to 0.95 ns ahead; capture hold +0.073 ns at
+       fast and +0.282 ns at slow
+   * - supply grid on sign-off run 25's ir files at the BIST power (171.7 mW)
+     - PASS. At 1.25 times the load VDD drops 6.29 mV (0.58%) and VSS 9.55 mV (0.88%); no supply wire or via over
+       70% of its limit
 
-Every simulation took under 3 s. The stitched netlist of the flow and its chain file do not exist yet, so the scan
-shift has not been run on them. No run used SDF timing, a random start state or a routed netlist.
+The early simulations took under 3 s each. No run used SDF timing or a random start state.
