@@ -163,6 +163,14 @@ sign-off runs:
 
 Global Activ and GatPoly still pass by only 0.66 and 0.40 points.
 
+Hand-off views
+--------------
+
+``make handoff`` wrote the thirteen views of this layout into build/flow_eco/handoff with their checksums: the GDS,
+the LEF abstract (3,138 x 3,138 um, pins on the bond pads), the netlists with and without supplies, the constraints
+of func, bist and shift, and the parasitics and timing model at each of the three corners. Its sign-off extraction
+took about 35 minutes beside the density run; the other views take seconds each.
+
 Not run
 -------
 
