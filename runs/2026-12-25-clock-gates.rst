@@ -163,6 +163,29 @@ sign-off runs:
 
 Global Activ and GatPoly still pass by only 0.66 and 0.40 points.
 
+The kit's DRC deck
+------------------
+
+The kit's deck (``run_drc.py --no_density --disable_extra_rules``) was run directly on the new GDS, alone on the
+machine. With four parts at once (``--mp=4``) 31 of its 37 tables ended within 45 minutes, and the only markers were the
+1,045 Pad.fR markers at the bond pads that sign-off notes and does not count (604 on Metal2, 105 on TopMetal2, 84 on
+each other metal). The three filler tables each grew past the machine's 47 GB at the deck's 15 threads, and the
+memory watch ended the run; the angle, off-grid and seal ring tables had not ended then. Run alone at 4 threads
+through the deck's own command, the Activ filler table ended in 57 minutes at up to about 32 GB with no marker. The
+GatPoly and Metal(n) filler tables, angle, off-grid and seal ring were not judged on this GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tables
+     - Result on the new GDS
+   * - 31 tables (front end, wells, contacts, Metal1 to TopMetal2, vias, pads, passivation, latch-up and the rest)
+     - ended; 1,045 Pad.fR markers in the pad table, none elsewhere
+   * - activfiller (4 threads)
+     - ended, no marker
+   * - gatpolyfiller, metalnfiller, angle, offgrid, sealring
+     - not ended
+
 Hand-off views
 --------------
 
@@ -175,5 +198,5 @@ Not run
 -------
 
 Sign-off's drc and lvs on the new GDS (see signoff/pending; drc needs about nine hours and lvs more memory than the
-machine has). make kit-lvs was not run. The scan shift and four-state checks pass on the final netlist, and the flow
+machine has). make kit-lvs was not run. Five tables of the kit's DRC deck were not judged on the new GDS (above). The scan shift and four-state checks pass on the final netlist, and the flow
 checks of CI (ci-flow, floorplan faults, constraint fault, equivalence, early run) pass on the new flow build.
