@@ -2,6 +2,8 @@
 // buffer of 8 x 64 bits, the header's label is sent to the lookup and replaced
 // by the outgoing label, and a complete cell with a usable entry is written to
 // a bank and then enqueued. A start-of-cell or abort word realigns the buffer.
+// During a link reset the words left in the FIFO are popped and discarded, and
+// every cell that they begin or end is counted as partial, once.
 module cell_assembler #(
   parameter  int NUM_BEAMS  = 16,
   localparam int LABEL_BITS = 26 - NUM_BEAMS
@@ -59,10 +61,12 @@ module cell_assembler #(
   // FIFO word fields
   logic        word_abort;
   logic        word_start;
+  logic        word_cut;
   logic [31:0] word_value;
 
   assign word_abort = fifo_data[33];
   assign word_start = fifo_data[32];
+  assign word_cut   = fifo_data[3];
   assign word_value = fifo_data[31:0];
 
   // Cell state
@@ -80,21 +84,44 @@ module cell_assembler #(
   assign cell_complete = word_count == 5'd16;
 
   // Pop and drop
+  // One cell is counted a cycle, so a partial cell is dropped before a flushed word or a cut record is
+  // popped. cut_counted marks a cell counted by the flush, whose own abort word must not count it again.
+  logic flushing;
+  logic cut_waits;
+  logic cut_counted;
   logic pop_allowed;
   logic pop_abort;
   logic pop_start;
   logic pop_data;
+  logic flush_start;
   logic drop_partial;
 
-  assign pop_allowed = !cell_complete && !link_in_reset_core && !datapath_stop;
+  assign flushing    = link_in_reset_core;
+  assign cut_waits   = fifo_valid && word_abort && word_cut && cell_partial;
+  assign pop_allowed = !cell_complete && !datapath_stop && !(flushing && cell_partial) && !cut_waits;
   assign fifo_pop    = fifo_valid && pop_allowed;
-  assign pop_abort   = fifo_pop && word_abort;
-  assign pop_start   = fifo_pop && !word_abort && word_start;
-  assign pop_data    = fifo_pop && !word_abort && !word_start && word_count != 5'd0;
+  assign pop_abort   = fifo_pop && word_abort && (word_cut || !cut_counted);
+  assign pop_start   = fifo_pop && !word_abort && word_start && !flushing;
+  assign pop_data    = fifo_pop && !word_abort && !word_start && word_count != 5'd0 && !flushing;
+  assign flush_start = fifo_pop && !word_abort && word_start && flushing;
 
   assign drop_partial = pop_abort
+                     || flush_start
                      || (pop_start && cell_partial)
-                     || (cell_partial && (link_in_reset_core || datapath_stop));
+                     || (cell_partial && (flushing || datapath_stop))
+                     || cut_waits;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_counted <= 1'b0;
+    end
+    else if ((cell_partial && flushing) || flush_start) begin
+      cut_counted <= 1'b1;
+    end
+    else if (pop_start || (fifo_pop && word_abort && !word_cut)) begin
+      cut_counted <= 1'b0;
+    end
+  end
 
   // Decision on a complete cell
   logic                  result_known;

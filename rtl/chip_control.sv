@@ -1,7 +1,8 @@
 // Chip-level control in the core domain. It gives the datapath its own reset, which also
 // pulses low for 4 cycles at the end of memory BIST and on a queue memory restart, and
-// it decides for each uplink whether cells may be accepted. It also collects the units'
-// idle signals and the chip status bits for node 0.
+// it decides for each uplink whether cells may be accepted. A restart first stops the
+// matcher and waits until no read burst is in flight, so that no channel is left inside
+// a cell. It also collects the units' idle signals and the chip status bits for node 0.
 module chip_control #(
     parameter int NUM_BEAMS   = 16,
     parameter int IDLE_INPUTS = 8
@@ -17,10 +18,12 @@ module chip_control #(
     input  logic                   bist_restart,
     input  logic                   queue_memory_error,
     input  logic                   link_in_reset_core,
+    input  logic                   read_path_idle,
     input  logic [9:0]             free_cells,
     input  logic [10:0]            free_descriptors,
     input  logic [IDLE_INPUTS-1:0] unit_idle,
     output logic                   datapath_reset_n,
+    output logic                   restart_hold,
     output logic [3:0]             uplink_accept,
     output logic [3:0]             uplink_open,
     output logic                   init_done,
@@ -34,20 +37,28 @@ module chip_control #(
 
     // Datapath reset
     logic       restart;
+    logic       restart_pending;
+    logic       restart_now;
     logic       restarting;
     logic [1:0] restart_count;
     logic       datapath_reset_q;
 
-    assign restart    = bist_restart || queue_memory_error;
-    assign restarting = !datapath_reset_q;
+    assign restart      = bist_restart || queue_memory_error;
+    assign restart_now  = (restart || restart_pending) && read_path_idle;
+    assign restart_hold = restart_pending;
+    assign restarting   = !datapath_reset_q;
 
     always_ff @(posedge clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
             datapath_reset_q <= 1'b0;
             restart_count    <= '0;
-        end else if (restart) begin
+            restart_pending  <= 1'b0;
+        end else if (restart_now) begin
             datapath_reset_q <= 1'b0;
             restart_count    <= 2'd3;
+            restart_pending  <= 1'b0;
+        end else if (restart) begin
+            restart_pending <= 1'b1;
         end else if (restart_count != 2'd0) begin
             restart_count <= restart_count - 2'd1;
         end else begin
@@ -92,8 +103,10 @@ module chip_control #(
             chip_status         <= '0;
         end else begin
             for (int u = 0; u < 4; u++) begin
-                uplink_open[u]   <= uplink_enable[u] && init_done && !bist_running && !restart && !restarting;
-                uplink_accept[u] <= uplink_enable[u] && init_done && pool_ready && !bist_running && !restart && !restarting;
+                uplink_open[u]   <= uplink_enable[u] && init_done && !bist_running && !restart && !restart_pending
+                                    && !restarting;
+                uplink_accept[u] <= uplink_enable[u] && init_done && pool_ready && !bist_running && !restart
+                                    && !restart_pending && !restarting;
             end
             init_done           <= walks_done && !bist_running;
             datapath_idle       <= walks_done && &unit_idle;

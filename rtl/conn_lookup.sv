@@ -196,7 +196,8 @@ module conn_lookup #(
     .word (encoded_word)
   );
 
-  assign inject_used = access && access_write && inject_armed;
+  // The pin registers take no write while the unit is in reset, although the walk requests one then.
+  assign inject_used = access && access_write && inject_armed && rst_n;
   assign write_word  = inject_used ? encoded_word ^ inject_flip : encoded_word;
 
   // Table macro

@@ -833,7 +833,8 @@ module queue_manager #(
             .word (port_word[i])
         );
 
-        assign inject_here[i] = inject_armed && inject_memory == 2'(i + 1) && port_request[i] && port_write[i];
+        // The pin registers take no write while the unit is in reset, although the walk requests one then.
+        assign inject_here[i] = inject_armed && inject_memory == 2'(i + 1) && port_request[i] && port_write[i] && rst_n;
 
         secded_decode u_decode (
             .word          (read_word[i]),

@@ -146,6 +146,7 @@ module switch_core #(
     // Control and configuration
     logic                             datapath_reset_n;
     logic                             datapath_stop;
+    logic                             restart_hold;
     logic                             datapath_idle;
     logic                             init_done;
     logic [3:0]                       uplink_accept;
@@ -210,7 +211,6 @@ module switch_core #(
             .core_clk           (core_clk),
             .core_reset_n       (datapath_reset_n),
             .fifo_reset_core_n  (fifo_reset_core_n),
-            .link_in_reset_core (link_in_reset_core),
             .fifo_data          (fifo_data[u]),
             .fifo_valid         (fifo_valid[u]),
             .fifo_pop           (fifo_pop[u]),
@@ -378,7 +378,7 @@ module switch_core #(
         .head_cell         (head_cell),
         .channel_beam_map  (channel_beam_map),
         .channel_ready     (channel_ready),
-        .datapath_stop     (datapath_stop),
+        .datapath_stop     (datapath_stop || restart_hold),
         .dequeue           (dequeue),
         .channel_reserve   (channel_reserve),
         .slot_phase        (slot_phase),
@@ -671,10 +671,12 @@ module switch_core #(
         .bist_restart        (bist_restart),
         .queue_memory_error  (queue_memory_error),
         .link_in_reset_core  (link_in_reset_core),
+        .read_path_idle      (read_idle && matcher_idle),
         .free_cells          (free_cells),
         .free_descriptors    (free_descriptors),
         .unit_idle           (unit_idle),
         .datapath_reset_n    (datapath_reset_n),
+        .restart_hold        (restart_hold),
         .uplink_accept       (uplink_accept),
         .uplink_open         (uplink_open),
         .init_done           (init_done),

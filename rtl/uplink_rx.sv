@@ -2,7 +2,8 @@
 // and pushed with their start-of-cell and abort flags into the FIFO that the cell assembler reads.
 // A sof inside a cell, a nibble lost while the uplink is closed, and a word that finds the FIFO full each
 // end the cell with an abort word, sent as soon as there is room. After a loss, nibbles are discarded up
-// to the next sof.
+// to the next sof. A cell cut by a link reset before its first word was pushed gets an abort word of its
+// own after the reset, so that the assembler counts it.
 module uplink_rx (
     input  logic        link_clk,
     input  logic        link_reset_n,
@@ -19,7 +20,6 @@ module uplink_rx (
     input  logic        core_clk,
     input  logic        core_reset_n,
     input  logic        fifo_reset_core_n,
-    input  logic        link_in_reset_core,
     output logic [33:0] fifo_data,
     output logic        fifo_valid,
     input  logic        fifo_pop,
@@ -55,10 +55,51 @@ module uplink_rx (
     logic [2:0]  cause_now;
     logic        push;
     logic [33:0] push_data;
+    logic [1:0]  stop_age;
+    logic        stop_hold;
+    logic        stop_decide;
+    logic        link_running_seen;
+    logic        link_stop;
+    logic        link_stop_now;
+    logic        fresh_cell;
+    logic        cut_candidate;
+    logic        cut_pending;
+    logic        cut_push;
+
+    // Stop of the link side
+    // The capture and framing state is not cleared by the link reset itself. On the first edge of a stop by
+    // either reset it is read for a cell whose first word never reached the FIFO, and the framing holds until
+    // the synchronized link reset tells a link reset from a core reset on the third edge. Only a link reset
+    // keeps the record.
+    sync_cell u_link_reset_sync (
+        .clk   (link_clk),
+        .rst_n (fifo_reset_link_n),
+        .d     (link_reset_n),
+        .q     (link_running_seen)
+    );
+
+    assign stop_hold = !running && stop_age < 2'd2;
+    assign stop_decide = !running && stop_age == 2'd2;
+    assign link_stop_now = link_stop || (stop_decide && !link_running_seen);
+
+    always_ff @(posedge link_clk or negedge fifo_reset_link_n) begin
+        if (!fifo_reset_link_n) begin
+            stop_age <= '0;
+            link_stop <= 1'b0;
+        end else if (running) begin
+            stop_age <= '0;
+            link_stop <= 1'b0;
+        end else begin
+            if (stop_age != 2'd3) begin
+                stop_age <= stop_age + 2'd1;
+            end
+            link_stop <= link_stop_now;
+        end
+    end
 
     // Capture beside the pads
-    always_ff @(posedge link_clk or negedge link_reset_n) begin
-        if (!link_reset_n) begin
+    always_ff @(posedge link_clk or negedge fifo_reset_link_n) begin
+        if (!fifo_reset_link_n) begin
             capture_data <= '0;
             capture_valid <= 1'b0;
             capture_sof <= 1'b0;
@@ -98,8 +139,8 @@ module uplink_rx (
 
     // open_shown turns with ul_ready, and capture_open is the state that the nibble in the capture
     // register was sent under, so a nibble is lost exactly when the pin showed the uplink closed.
-    always_ff @(posedge link_clk or negedge link_reset_n) begin
-        if (!link_reset_n) begin
+    always_ff @(posedge link_clk or negedge fifo_reset_link_n) begin
+        if (!fifo_reset_link_n) begin
             open_shown <= 1'b0;
             capture_open <= 1'b0;
         end else begin
@@ -123,19 +164,23 @@ module uplink_rx (
 
     // An abort never shares a cycle with a data word, and it goes ahead of every word of the next cell
     assign abort_push = (abort_pending || sof_abort || closed_abort) && room && !word_done && running;
+    assign cut_push = cut_pending && !abort_push && room && !word_done && running;
 
-    always_ff @(posedge link_clk or negedge link_reset_n) begin
-        if (!link_reset_n) begin
+    always_ff @(posedge link_clk or negedge fifo_reset_link_n) begin
+        if (!fifo_reset_link_n) begin
             word_shift <= '0;
         end else if (nibble_taken) begin
             word_shift <= {word_shift[23:0], capture_data};
         end
     end
 
-    always_ff @(posedge link_clk or negedge link_reset_n) begin
-        if (!link_reset_n) begin
+    always_ff @(posedge link_clk or negedge fifo_reset_link_n) begin
+        if (!fifo_reset_link_n) begin
             in_frame <= 1'b0;
             nibble_count <= '0;
+        end else if (stop_hold) begin
+            in_frame <= in_frame;
+            nibble_count <= nibble_count;
         end else if (!running) begin
             in_frame <= 1'b0;
             nibble_count <= '0;
@@ -150,10 +195,14 @@ module uplink_rx (
         end
     end
 
-    always_ff @(posedge link_clk or negedge link_reset_n) begin
-        if (!link_reset_n) begin
+    // An abort still owed at a link reset is sent after it, and a core reset drops it.
+    always_ff @(posedge link_clk or negedge fifo_reset_link_n) begin
+        if (!fifo_reset_link_n) begin
             abort_pending <= 1'b0;
             abort_cause <= '0;
+        end else if (stop_hold || (!running && link_stop_now)) begin
+            abort_pending <= abort_pending;
+            abort_cause <= abort_cause;
         end else if (!running || abort_push) begin
             abort_pending <= 1'b0;
             abort_cause <= '0;
@@ -163,12 +212,45 @@ module uplink_rx (
         end
     end
 
+    // Cell cut by a link reset
+    // A cell counts as begun once a nibble of it was taken, or sits in the capture register to start it.
+    // Its first word carries the start bit, so once that word is in the FIFO the assembler counts the cell.
+    assign fresh_cell = (in_frame && nibble_count != '0 && nibble_count[6:3] == 4'd0)
+                     || (capture_valid && capture_open && (capture_sof || (in_frame && nibble_count == '0)));
+
+    always_ff @(posedge link_clk or negedge fifo_reset_link_n) begin
+        if (!fifo_reset_link_n) begin
+            cut_candidate <= 1'b0;
+            cut_pending <= 1'b0;
+        end else begin
+            if (!running && stop_age == 2'd0) begin
+                cut_candidate <= fresh_cell;
+            end
+            if (stop_decide) begin
+                cut_pending <= link_stop_now && (cut_pending || cut_candidate);
+            end else if (cut_push) begin
+                cut_pending <= 1'b0;
+            end
+        end
+    end
+
     // FIFO words
-    assign push = word_push || abort_push;
-    assign push_data = abort_push ? {1'b1, 1'b0, 29'd0, cause_now} : {1'b0, nibble_count[6:3] == 4'd0, word_shift, capture_data};
+    // An abort word has bit 3 set when it stands for a cell cut by a link reset.
+    assign push = word_push || abort_push || cut_push;
+
+    always_comb begin
+        if (abort_push) begin
+            push_data = {1'b1, 1'b0, 29'd0, cause_now};
+        end else if (cut_push) begin
+            push_data = {1'b1, 1'b0, 28'd0, 1'b1, 3'd0};
+        end else begin
+            push_data = {1'b0, nibble_count[6:3] == 4'd0, word_shift, capture_data};
+        end
+    end
 
     // Clock gates would deepen the link tree past the 2.2 ns that the ready outputs allow, so the words of this FIFO
-    // hold through multiplexers.
+    // hold through multiplexers. The reader is not blocked by a link reset: the assembler pops the words left in the
+    // FIFO, discards them and counts the cells that they begin or end.
     cdc_fifo #(
         .WIDTH      (34),
         .DEPTH      (8),
@@ -184,7 +266,7 @@ module uplink_rx (
         .read_clk      (core_clk),
         .read_clear_n  (fifo_reset_core_n),
         .read_reset_n  (core_reset_n),
-        .read_block    (link_in_reset_core),
+        .read_block    (1'b0),
         .read_pop      (fifo_pop),
         .read_data     (fifo_data),
         .read_valid    (fifo_valid),

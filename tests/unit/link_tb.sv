@@ -77,7 +77,6 @@ module link_tb;
         .core_clk           (core_clk),
         .core_reset_n       (core_reset_n),
         .fifo_reset_core_n  (fifo_reset_core_n),
-        .link_in_reset_core (link_in_reset_core),
         .fifo_data          (fifo_data),
         .fifo_valid         (fifo_valid),
         .fifo_pop           (fifo_pop),
@@ -147,6 +146,8 @@ module link_tb;
     bit          expected_must[$];
     int unsigned cells_received = 0;
     int unsigned aborts_seen[3];
+    int unsigned cuts_seen = 0;
+    int unsigned cuts_expected = 0;
     int unsigned realigns_seen = 0;
     int unsigned gap_percent = 20;
     bit          assembler_pop = 1'b1;
@@ -219,12 +220,19 @@ module link_tb;
         end
     endtask
 
-    // The model drops a partial cell on link_in_reset_core or its own reset, as the assembler does
+    // The model drops a partial cell on link_in_reset_core or its own reset, as the assembler does, and
+    // discards the words that it pops during a link reset
     always @(posedge core_clk) begin
         if (!core_reset_n || link_in_reset_core) begin
             partial_count = 0;
         end else if (fifo_pop && fifo_valid) begin
-            if (fifo_data[33]) begin
+            if (fifo_data[33] && fifo_data[3]) begin
+                cuts_seen++;
+                if (fifo_data[32] || fifo_data[31:4] != '0 || fifo_data[2:0] != '0) begin
+                    fail($sformatf("cut record %h is malformed", fifo_data));
+                end
+                partial_count = 0;
+            end else if (fifo_data[33]) begin
                 for (int b = 0; b < 3; b++) begin
                     if (fifo_data[b]) begin
                         aborts_seen[b]++;
@@ -282,10 +290,16 @@ module link_tb;
         if ((overflow == 0 && aborts_seen[0] != 0) || (sof == 0 && aborts_seen[1] != 0) || (closed == 0 && aborts_seen[2] != 0)) begin
             fail($sformatf("%s: unexpected aborts overflow %0d sof %0d closed %0d", name, aborts_seen[0], aborts_seen[1], aborts_seen[2]));
         end
-        $display("%s: cells %0d, aborts %0d %0d %0d", name, cells_received, aborts_seen[0], aborts_seen[1], aborts_seen[2]);
+        if (cuts_seen != cuts_expected) begin
+            fail($sformatf("%s: %0d cut records, wanted %0d", name, cuts_seen, cuts_expected));
+        end
+        $display("%s: cells %0d, aborts %0d %0d %0d, cuts %0d", name, cells_received, aborts_seen[0], aborts_seen[1],
+                 aborts_seen[2], cuts_seen);
         expected_cells.delete();
         expected_must.delete();
         aborts_seen = '{0, 0, 0};
+        cuts_seen = 0;
+        cuts_expected = 0;
     endtask
 
     task automatic drain_uplink();
@@ -474,6 +488,8 @@ module link_tb;
         check_scenario("closed", 0, 0, 1);
     endtask
 
+    int unsigned cut_points[8] = '{1, 2, 7, 8, 9, 37, 120, 127};
+
     task automatic uplink_reset_tests();
         cell_words_t cell_a;
         cell_words_t cell_b;
@@ -505,9 +521,42 @@ module link_tb;
             drain_uplink();
             check_scenario($sformatf("reset %s", r == 0 ? "link" : (r == 1 ? "core" : "both")), 0, 0, 0);
         end
+
+        // A link reset after n nibbles of a cell, the nth in the capture register: the cell's first word reaches
+        // the FIFO from nine nibbles on, and before that the cell is recorded by a cut record after the reset.
+        // A core reset alone leaves no record.
+        foreach (cut_points[c]) begin
+            for (int r = 0; r < 2; r++) begin
+                cell_a = random_cell();
+                cell_b = random_cell();
+                gap_percent = 0;
+                send_cell(cell_a, 1'b1, cut_points[c]);
+                @(posedge link_clk);
+                #1.0;
+                if (r == 0) link_rst_n = 1'b0;
+                else core_rst_n = 1'b0;
+                ul_valid = 1'b0;
+                ul_sof = 1'b0;
+                #(640ns);
+                link_rst_n = 1'b1;
+                core_rst_n = 1'b1;
+                @(posedge ul_ready);
+                #1.5;
+                ul_valid = 1'b1;
+                ul_sof = 1'b1;
+                ul_data = cell_b[0][31:28];
+                for (int i = 1; i < 128; i++) begin
+                    send_nibble(cell_b[i / 8][31 - 4 * (i % 8) -: 4], 1'b0);
+                end
+                gap_percent = 20;
+                expect_cell(cell_b, 1'b1);
+                cuts_expected = (r == 0 && cut_points[c] <= 8) ? 1 : 0;
+                drain_uplink();
+                check_scenario($sformatf("%s reset after %0d nibbles", r == 0 ? "link" : "core", cut_points[c]), 0, 0, 0);
+            end
+        end
     endtask
 
-    int unsigned cut_points[6] = '{1, 7, 8, 37, 120, 127};
 
     // ------------------------------------------------------------------
     // Channel side: a matcher and read crossbar model, and a receiver

@@ -904,26 +904,49 @@ module lookup_tb #(
     drain(2000);
     check_counters("pool");
 
-    // Link reset with a partial cell, then a good cell
+    // Link reset with a partial cell and words left in the FIFO: the tail of that cell and the head of the next.
+    // Both cells count once, the next cell's own abort after the reset does not count again, a cut record does,
+    // and a good cell follows.
     send_cell(3, 9'd5, 7);
     while (fifo_queue[3].size() != 0) next_cycle();
     repeat (2) next_cycle();
     link_in_reset_core <= 1'b1;
-    expected_partial[3]++;
+    for (int k = 0; k < 3; k++) begin
+      fifo_queue[3].push_back({1'b0, 1'b0, $urandom});
+    end
+    fifo_queue[3].push_back({1'b0, 1'b1, 23'd0, 9'd6});
+    fifo_queue[3].push_back({1'b0, 1'b0, $urandom});
+    expected_partial[3] += 2;
     last_partial[3] = 1'b0;
-    send_cell(3, 9'd6, 16);
     repeat (12) next_cycle();
-    if (fifo_queue[3].size() != 16) begin
+    if (fifo_queue[3].size() != 0) begin
       errors++;
-      $display("uplink 3 popped during link reset");
+      $display("uplink 3 kept words in its FIFO during link reset");
     end
     if (seen_partial[3] != expected_partial[3] || !assembler_idle[3]) begin
       errors++;
-      $display("uplink 3 kept its partial cell during link reset");
+      $display("uplink 3 partial %0d/%0d after link reset, idle %b", seen_partial[3], expected_partial[3],
+               assembler_idle[3]);
     end
     link_in_reset_core <= 1'b0;
+    next_cycle();
+    fifo_queue[3].push_back({1'b1, 1'b0, 32'h2});
+    fifo_queue[3].push_back({1'b1, 1'b0, 32'h8});
+    expected_partial[3]++;
+    send_cell(3, 9'd6, 16);
     drain(2000);
     check_counters("link reset");
+
+    // A cut record behind a partial cell counts both cells
+    send_cell(3, 9'd5, 9);
+    while (fifo_queue[3].size() != 0) next_cycle();
+    repeat (2) next_cycle();
+    fifo_queue[3].push_back({1'b1, 1'b0, 32'h8});
+    expected_partial[3] += 2;
+    last_partial[3] = 1'b0;
+    send_cell(3, 9'd6, 16);
+    drain(2000);
+    check_counters("cut record");
 
     // Stop with a partial cell drops it and refuses the ring
     send_cell(1, 9'd7, 5);

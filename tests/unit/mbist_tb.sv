@@ -51,8 +51,11 @@ module mbist_tb;
     logic [9:0]  free_cells = 10'd512;
     logic [10:0] free_descriptors = 11'd1024;
     logic        units_idle = 1'b1;
+    logic        read_path_idle = 1'b1;
+    logic        restart_hold;
     logic        datapath_reset_n;
     logic [3:0]  uplink_accept;
+    logic [3:0]  uplink_open;
     logic        init_done;
     logic        uplink_enable_clear;
     logic [3:0]  chip_status;
@@ -72,11 +75,14 @@ module mbist_tb;
         .bist_restart        (bist_restart),
         .queue_memory_error  (queue_memory_error),
         .link_in_reset_core  (link_in_reset_core),
+        .read_path_idle      (read_path_idle),
         .free_cells          (free_cells),
         .free_descriptors    (free_descriptors),
         .unit_idle           ({8{units_idle}}),
         .datapath_reset_n    (datapath_reset_n),
+        .restart_hold        (restart_hold),
         .uplink_accept       (uplink_accept),
+        .uplink_open         (uplink_open),
         .init_done           (init_done),
         .datapath_idle       (datapath_idle),
         .uplink_enable_clear (uplink_enable_clear),
@@ -426,6 +432,31 @@ module mbist_tb;
         repeat (600) @(posedge clk);
         #0.1;
         check(init_done && uplink_accept == 4'b1111, "uplinks not accepted after the restart");
+
+        // a restart with a read burst in flight waits for it, with the matcher held and the uplinks closed
+        $display("queue memory restart during a read burst");
+        read_path_idle = 1'b0;
+        queue_memory_error = 1'b1;
+        @(posedge clk);
+        #0.1;
+        queue_memory_error = 1'b0;
+        host_enable = '0;
+        check(datapath_reset_n && restart_hold, "restart did not wait for the read burst");
+        repeat (20) @(posedge clk);
+        #0.1;
+        check(datapath_reset_n && restart_hold && uplink_accept == '0 && uplink_open == '0,
+              "restart not held, or uplinks open, while the burst lasts");
+        read_path_idle = 1'b1;
+        @(posedge clk);
+        #0.1;
+        check(!datapath_reset_n && !restart_hold, "restart did not follow the end of the burst");
+        repeat (8) @(posedge clk);
+        #0.1;
+        check(reset_pulses == 2 && datapath_reset_n, "restart pulse after the burst");
+        host_enable = 4'b1111;
+        repeat (600) @(posedge clk);
+        #0.1;
+        check(init_done && uplink_accept == 4'b1111, "uplinks not accepted after the second restart");
         host_enable = '0;
 
         // a link reset is reported while it lasts
