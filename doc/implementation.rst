@@ -97,12 +97,12 @@ rounded up to whole rows (3.78 um) and sites (0.48 um). Around the core lies a b
 the pads (180 um), the bond pads (70 um) and the seal ring offset (70 um), so the die side is the core side plus
 2 x 380 um. The die is square as well.
 
-With the present RTL (NUM_BEAMS 12, clock gates on the FIFO and buffer storage), synthesis gives 1.420 mm2 of
-standard cells (counted with the scan twins) and the macros take 1.520 mm2, so
+With the present RTL (NUM_BEAMS 12), synthesis gives 1.425 mm2 of standard cells (counted with the scan twins) and
+the macros take 1.520 mm2, so
 
-    side = sqrt(2.939 mm2 / 0.52) = 2,377.5 um
+    side = sqrt(2.945 mm2 / 0.52) = 2,379.8 um
 
-which rounds to a core of 2,377.92 x 2,377.62 um (629 rows) and a die of 3,138 um. That is larger than the 2.9 mm
+which rounds to a core of 2,381.76 x 2,381.40 um (630 rows) and a die of 3,142 um. That is larger than the 2.9 mm
 of the plan, because the plan assumed about 1.0 mm2 of standard cells.
 
 Pad ring

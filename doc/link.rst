@@ -184,7 +184,7 @@ uplink_rx (u_uplink0 to u_uplink3) runs on the link clock and contains the captu
    * - core_reset_n
      - in
      - datapath_reset_n (the cell assembler's reset)
-   * - fifo_reset_core_n, link_in_reset_core
+   * - fifo_reset_core_n
      - in
      - reset_control
    * - fifo_data[33:0], fifo_valid
@@ -217,6 +217,8 @@ A cell ends early in three cases. Each sends one abort word {1, 0, word} whose w
      - The rest of the frame is discarded up to the next sof.
 
 An abort word never shares a cycle with a data word. It is written in the cycle of its cause when there is room, else in the first later cycle with room in which no data word completes, and always ahead of every word of the next cell. If the first word of the next cell completes while the abort still waits, that cell is dropped too and the abort carries word[0] as well. The cell assembler treats every abort the same way (the partial cell is dropped and counted as partial).
+
+A link reset does not clear the capture and framing registers at once. They are cleared only while both resets are asserted (fifo_reset_link_n), and otherwise the side stops while core_in_reset_link or link_reset_echo is set. On the first link edge of such a stop the receiver notes whether a cell has begun whose first word is not in the FIFO: 1 to 7 nibbles of it taken, or a nibble in the capture register that would start a cell (a sof, or the first nibble after a whole cell of a frame). The framing registers hold for two more edges, until a sync_cell of link_reset_n tells a link reset from a core reset, and are then cleared. After a link reset the noted cell gets an abort word of its own with word[3] set (a cut record), written ahead of any other word once the side runs again, behind an abort that was still waiting. A core reset drops both, since it clears the counters as well. A cell whose first word did reach the FIFO needs no record, because the assembler counts it.
 
 The uplink is open when uplink_open is set in the core (enabled, initialization done, no BIST), the core is out of reset and the link side has left reset. A nibble that arrives while it is closed is discarded, which is what the interface asks for while ulN_ready is low for any reason other than flow control. Flow control alone (uplink_accept low, uplink_open high) never discards a nibble. When uplink_accept and uplink_open change in the same core cycle, their two synchronizers can resolve one link cycle apart, so a nibble sent in the cycle in which ulN_ready turns may fall on either side.
 
@@ -338,7 +340,7 @@ A reset of one domain must never change anything that the other, running domain 
      - read_reset_n is high and read_block is low
      - read_valid is low and the read pointer is loaded from the synchronized write pointer in every cycle
 
-While either domain is in reset the reader follows the writer and so empties the FIFO, and the writer adds nothing. The flush load does not depend on the old read pointer, so a pointer disturbed when a reset asserts near a clock edge is put right on the next cycle. The reader must stop flushing before the writer starts pushing again, or the first words after a reset would be lost. Each side learns of the other's reset only through reset_control's synchronized copies, and they are connected as follows.
+While either domain is in reset the reader follows the writer and so empties the FIFO, and the writer adds nothing. The uplink FIFO is the exception for a link reset alone: its reader is never blocked, because the cell assembler pops the words left in the FIFO during the reset, discards them and counts the cells that they begin or end. The flush load does not depend on the old read pointer, so a pointer disturbed when a reset asserts near a clock edge is put right on the next cycle. The reader must stop flushing before the writer starts pushing again, or the first words after a reset would be lost. Each side learns of the other's reset only through reset_control's synchronized copies, and they are connected as follows.
 
 .. list-table::
    :header-rows: 1
@@ -348,7 +350,7 @@ While either domain is in reset the reader follows the writer and so empties the
      - read_block
    * - uplink (link writes, core reads)
      - core_in_reset_link or link_reset_echo
-     - link_in_reset_core
+     - never (read_reset_n is datapath_reset_n)
    * - channel (core writes, link reads)
      - link_in_reset_core or core_reset_echo
      - core_in_reset_link
@@ -359,7 +361,7 @@ In simulation the pointer synchronizers and the reset copies take the same numbe
 
 A flush can move the read pointer by several steps at once, when it starts and whenever the writer was faster than the reader. The writer can then sample a mixed code for one cycle. That only happens while everything in the FIFO is being discarded, and the writer is blocked within two of its own cycles, after which the codes agree again.
 
-A word pushed in the very cycle in which the writer's reset asserts may be damaged. The reader can take it only before it sees the writer's reset. The cell assembler then drops its partial cell on link_in_reset_core, and the serializer drops its word on core_in_reset_link.
+A word pushed in the very cycle in which the writer's reset asserts may be damaged. The serializer takes it only before it sees the writer's reset and drops its word on core_in_reset_link. The cell assembler drops its partial cell on link_in_reset_core and discards every word that it pops after that, so a damaged uplink word can only change the partial count of that reset, by one.
 
 Resets
 ------
@@ -493,6 +495,8 @@ tests/unit/link_tb.sv drives one uplink_rx and one channel_tx behind reset_contr
      - one abort with word[2], nothing sent while closed arrives, a sof one cycle before ul_ready shows high is discarded and one in its first high cycle is taken
    * - link reset, core reset and both, in mid-cell
      - ul_ready low at once with either pad and whenever a pad is low, a cell whose sof comes in the first cycle of ul_ready arrives
+   * - link reset and core reset after 1, 2, 7, 8, 9, 37, 120 and 127 nibbles of a cell, the last one in the capture register
+     - one cut record after a link reset of up to 8 nibbles, none after 9 or more and none after a core reset, and the next cell arrives
    * - 8 cells through the channel
      - no idle nibble between back to back cells, count_cells once per cell after its last word, beam field written
    * - 25 holds at random times, most inside cells

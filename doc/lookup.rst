@@ -6,7 +6,7 @@ Each uplink has a cell assembler (u_assembler0 to u_assembler3) on the read side
 Cell assembly
 -------------
 
-A cell is 16 FIFO words. The assembler pops a word whenever the FIFO shows one, except while its buffer holds a complete cell that has not been written yet, while link_in_reset_core is high and while datapath_stop is high. Word 2k goes into the upper half and word 2k+1 into the lower half of buffer word k, so buffer word k holds bytes 8k to 8k+7 of the cell, the first byte in bits 63:56. Each byte of the buffer is written through a clock gate of its own (clock_gate, with the test enable on scan_en), which opens in the cycle that the byte's word is popped. The two bytes that take the outgoing label open for the label as well.
+A cell is 16 FIFO words. The assembler pops a word whenever the FIFO shows one, except while its buffer holds a complete cell that has not been written yet and while datapath_stop is high. While link_in_reset_core is high the words popped are discarded (see Drop rules). Word 2k goes into the upper half and word 2k+1 into the lower half of buffer word k, so buffer word k holds bytes 8k to 8k+7 of the cell, the first byte in bits 63:56. Each byte of the buffer is written through a clock gate of its own (clock_gate, with the test enable on scan_en), which opens in the cycle that the byte's word is popped. The two bytes that take the outgoing label open for the label as well.
 
 .. list-table::
    :header-rows: 1
@@ -45,6 +45,12 @@ A cell that is dropped leaves the buffer at once and gives one pulse on the coun
    * - link_in_reset_core is high while 1 to 15 words of a cell are held
      - in the first cycle of the reset
      - count_partial
+   * - A word with start_of_cell is popped and discarded while link_in_reset_core is high
+     - at that word
+     - count_partial
+   * - A cut record (abort word with bit 3) arrives after 1 to 15 words of a cell
+     - the cycle before it is popped, and the record counts again when popped
+     - count_partial
    * - datapath_stop is high while 1 to 15 words of a cell are held
      - in the first cycle of the stop
      - count_partial
@@ -61,7 +67,7 @@ A cell that is dropped leaves the buffer at once and gives one pulse on the coun
      - in that cycle
      - count_pool
 
-An abort word counts one partial cell whether or not words of that cell had reached the assembler, because the receiver sends it only for a cell it has already cut short. The uncorrectable check comes before the mask check, because the mask of such an entry means nothing. write_request is never raised while free_cells is 0. The write crossbar grants no bank while every bank is empty, so a waiting cell is dropped when free_cells reaches 0 instead of holding the uplink until cells come back. A complete cell keeps going through link_in_reset_core and datapath_stop, so a drain for memory BIST ends with every complete cell enqueued and every partial cell counted.
+An abort word counts one partial cell whether or not words of that cell had reached the assembler, because the receiver sends it only for a cell it has already cut short. The exception is a cell already counted during a link reset, because it was held or its first word was discarded: its own abort word, if one follows, does not count it again. A flag (cut_counted) marks such a cell until the next start of cell or abort word. A cut record always counts, because it stands for a cell of which no word reached the FIFO. One cell is counted a cycle, so during a link reset a held partial cell is dropped before the next word is popped, and a cut record behind a partial cell waits a cycle for that cell's drop. The uncorrectable check comes before the mask check, because the mask of such an entry means nothing. write_request is never raised while free_cells is 0. The write crossbar grants no bank while every bank is empty, so a waiting cell is dropped when free_cells reaches 0 instead of holding the uplink until cells come back. A complete cell keeps going through link_in_reset_core and datapath_stop, so a drain for memory BIST ends with every complete cell enqueued and every partial cell counted.
 
 Only one lookup per assembler is in flight. When a cell is dropped after its lookup was granted, the result is thrown away when it arrives, and the lookup of the next header is requested only after that. lookup_request may therefore fall without a grant when its cell is dropped.
 
@@ -185,7 +191,7 @@ In conn_lookup the sequence is a read at scrubber priority, the decoded result 4
 Memory errors and injection
 ---------------------------
 
-Every decoded read of the table, whether a lookup, a ring read or a scrub read, gives a pulse on count_corrected or count_uncorrectable for the memory error counters of node 12. When inject_armed is high, the next write to the table stores its word XOR inject_flip, and inject_used pulses in the cycle of that write. The register block clears its armed bit on that pulse. Every write counts, ring writes, scrub write-backs and the init walk alike.
+Every decoded read of the table, whether a lookup, a ring read or a scrub read, gives a pulse on count_corrected or count_uncorrectable for the memory error counters of node 12. When inject_armed is high, the next write to the table stores its word XOR inject_flip, and inject_used pulses in the cycle of that write. The register block clears its armed bit on that pulse. Every write counts, ring writes, scrub write-backs and the init walk alike. The walk asks for a write while datapath_reset_n is still low, but the wrapper's pin registers are held in reset then, so inject_used is also gated by the unit's reset and the first write taken after it carries the flip.
 
 NUM_BEAMS
 ---------
@@ -333,4 +339,4 @@ mem_scrubber.
 Verification
 ------------
 
-tests/unit/secded_tb.sv encodes the all-zero, all-one, alternating and walking patterns and 300 random data words, and checks the decoder on the clean word, all 32 single flips and all 496 double flips of each, on 20,000 more clean random words, and on the all-zero and all-one words. tests/unit/lookup_tb.sv runs the four assemblers, conn_lookup with the kit's behavioural macro model, and mem_scrubber against models of the FIFOs, the write crossbar, the queue manager and the other three scrub owners. It checks every enqueued cell word by word, header and mask included, and every counter pulse against its expected count. Its phases are the walk and ring refusal during it, a read of all 512 empty entries, the entry programming with injected single and double errors, the uncontended and contended lookup latency and the round-robin order, mixed traffic with random FIFO gaps, partial cells, abort words, stray words, empty, corrected and uncorrectable entries, the scrubber and ring reads running beside it, a ring write swept from 6 cycles before to 4 cycles after a lookup of the same entry, a scrub of a corrected and an uncorrectable entry, a ring write swept across a scrub sequence of the same entry, the pool drops, link_in_reset_core and datapath_stop with partial and complete cells. Both print BENCH PASS as their last line only when every check held.
+tests/unit/secded_tb.sv encodes the all-zero, all-one, alternating and walking patterns and 300 random data words, and checks the decoder on the clean word, all 32 single flips and all 496 double flips of each, on 20,000 more clean random words, and on the all-zero and all-one words. tests/unit/lookup_tb.sv runs the four assemblers, conn_lookup with the kit's behavioural macro model, and mem_scrubber against models of the FIFOs, the write crossbar, the queue manager and the other three scrub owners. It checks every enqueued cell word by word, header and mask included, and every counter pulse against its expected count. Its phases are the walk and ring refusal during it, a read of all 512 empty entries, the entry programming with injected single and double errors, the uncontended and contended lookup latency and the round-robin order, mixed traffic with random FIFO gaps, partial cells, abort words, stray words, empty, corrected and uncorrectable entries, the scrubber and ring reads running beside it, a ring write swept from 6 cycles before to 4 cycles after a lookup of the same entry, a scrub of a corrected and an uncorrectable entry, a ring write swept across a scrub sequence of the same entry, the pool drops, link_in_reset_core and datapath_stop with partial and complete cells, words left in the FIFO at a link reset (the tail of the held cell and the head of the next, each counted once, the next cell's own abort not counted again), a cut record after the reset and a cut record behind a partial cell. Both print BENCH PASS as their last line only when every check held.

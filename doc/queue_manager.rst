@@ -136,9 +136,9 @@ For memory i the scrubber holds scrub_request[i] with scrub_address until scrub_
 Errors
 ------
 
-count_corrected[i] pulses for every read of memory i that corrected a single error, whether by a list, a count update or the scrubber. A word read with an uncorrectable error pulses count_uncorrectable[i] and stops the unit in the cycle its decoded word is used: the pointer or count is never taken into a register, every port goes quiet, head_valid, bank_has_free and enqueue_accept stay low, queue_idle is high and queue_memory_error pulses once. chip_control then restarts the datapath, and the walk rebuilds everything.
+count_corrected[i] pulses for every read of memory i that corrected a single error, whether by a list, a count update or the scrubber. A word read with an uncorrectable error pulses count_uncorrectable[i] and stops the unit in the cycle its decoded word is used: the pointer or count is never taken into a register, every port goes quiet, head_valid, bank_has_free and enqueue_accept stay low, queue_idle is high and queue_memory_error pulses once. chip_control then restarts the datapath once the read bursts in flight have ended, and the walk rebuilds everything.
 
-While inject_armed is high and inject_memory names one of the three memories (1, 2, 3 for u_desc0, u_desc1, u_refcount), the next write to that memory is stored XORed with inject_flip, and inject_used pulses in the cycle of that write (combinational, so the register block clears the arm in time).
+While inject_armed is high and inject_memory names one of the three memories (1, 2, 3 for u_desc0, u_desc1, u_refcount), the next write to that memory is stored XORed with inject_flip, and inject_used pulses in the cycle of that write (combinational, so the register block clears the arm in time). The walk asks for writes while the unit is still in reset, when the wrapper's pin registers take nothing, so inject_used is gated by rst_n and the walk's first real write carries the flip.
 
 datapath_stop and idle
 ----------------------

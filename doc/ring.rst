@@ -234,6 +234,9 @@ chip_control derives the datapath reset and the uplink acceptance, and it gather
    * - link_in_reset_core
      - in
      - link reset as seen by the core
+   * - read_path_idle
+     - in
+     - matcher_idle and read_idle, no read burst planned or in flight
    * - free_cells[9:0], free_descriptors[10:0]
      - in
      - pool counts
@@ -243,7 +246,10 @@ chip_control derives the datapath reset and the uplink acceptance, and it gather
    * - datapath_reset_n
      - out
      - reset of every datapath unit
-   * - uplink_accept[3:0]
+   * - restart_hold
+     - out
+     - stops the matcher while a restart waits for the read path
+   * - uplink_accept[3:0], uplink_open[3:0]
      - out
      - registered
    * - init_done, datapath_idle
@@ -256,7 +262,7 @@ chip_control derives the datapath reset and the uplink acceptance, and it gather
      - out
      - to node 0
 
-datapath_reset_n is a register cleared by core_reset_n and released one cycle after it. A bist_restart or queue_memory_error pulse pulls it low for exactly 4 cycles and clears the uplink enables one cycle later. In test_mode it is the core_rst_n pad. uplink_accept[u] is the registered AND of the enable, init_done, at least 12 free cells, at least 8 times NUM_BEAMS free descriptors, no BIST (bist_running covers the drain) and no restart pulse. init_done is table_init_done and queue_init_done while BIST is not running. datapath_idle is every unit idle with both walks done, so a BIST start waits for a walk in progress.
+datapath_reset_n is a register cleared by core_reset_n and released one cycle after it. A bist_restart or queue_memory_error pulse pulls it low for exactly 4 cycles and clears the uplink enables one cycle later. The pull waits until read_path_idle (the matcher stopped with no plan, and the read crossbar with no route or burst) is high, and meanwhile restart_hold stops the matcher and the uplinks stay closed. At the end of BIST the drain has already stopped everything, so the pull follows the pulse at once. After a queue memory error it waits for the bursts in flight, at most about three bank slots, so that no channel is left inside a cell. In test_mode it is the core_rst_n pad. uplink_accept[u] is the registered AND of the enable, init_done, at least 12 free cells, at least 8 times NUM_BEAMS free descriptors, no BIST (bist_running covers the drain) and no restart, pending or in progress. init_done is table_init_done and queue_init_done while BIST is not running. datapath_idle is every unit idle with both walks done, so a BIST start waits for a walk in progress.
 
 Memory BIST
 -----------
@@ -337,7 +343,7 @@ Verification
 
 tests/unit/ring_tb.sv runs register_ring with reset_control, the real register blocks and a stub of the lookup unit's ring port. It sends frames through all 13 nodes and checks the 13-cycle delay, the header passed unchanged, every register of every node (read back, reset values, clearing writes, write-1-to-clear, injection decode, unlisted addresses), busy status with the table held up, error status before initialization and on a refused table access, back-to-back frames, and nodes that nobody serves. It asserts core_rst_n at 60 phases of a read and of a write handshake, and ring_rst_n in each of 68 cycles of a write, a read and a BIST start. It checks that a completed access returns its real data, that a write lands whole or not at all, that a BIST start is never repeated, that ring_out is 0 in reset, and that ring_out and table_request are never unknown after the power-up reset. The last check only bites in a four-state simulator, so the bench is also run in Icarus Verilog (``iverilog -g2012``).
 
-tests/unit/mbist_tb.sv runs mbist_ctrl and chip_control with the twelve wrappers, their collars and the kit's SRAM models (with FUNCTIONAL defined), and a model of the two walks. It checks uplink_accept against the enables, init_done and both pool reserves, the 4-cycle datapath reset and the enable clear on a queue memory restart and at the end of BIST, the status bits, and the scan reset in test_mode. For BIST it checks the drain, including a start during a walk, the operation count, the guard cycles at every macro's pins by assertion, that no functional access reaches a macro during the test, failure detection with stuck data bits (bank 3 with the table, the reference count memory, and a fault that only the last read sees), and that a following run passes again.
+tests/unit/mbist_tb.sv runs mbist_ctrl and chip_control with the twelve wrappers, their collars and the kit's SRAM models (with FUNCTIONAL defined), and a model of the two walks. It checks uplink_accept against the enables, init_done and both pool reserves, the 4-cycle datapath reset and the enable clear on a queue memory restart and at the end of BIST, a restart that waits for a read burst with the matcher held and the uplinks closed, the status bits, and the scan reset in test_mode. For BIST it checks the drain, including a start during a walk, the operation count, the guard cycles at every macro's pins by assertion, that no functional access reaches a macro during the test, failure detection with stuck data bits (bank 3 with the table, the reference count memory, and a fault that only the last read sees), and that a following run passes again.
 
 .. list-table::
    :header-rows: 1

@@ -30,8 +30,8 @@ Outline
 
 The outline is frozen with the RTL. The core is square at 52% utilization of the placed design's cells and macros,
 with every flop counted at its scan twin's area since all of them are swapped after the floorplan. The die adds the
-pad ring to the core on every side. The figures below are those of the RTL with clock gates on the FIFO and buffer
-storage, which changed after the first freeze.
+pad ring to the core on every side. The figures below are those of the present RTL, which changed twice after the
+first freeze (clock gates on the FIFO and buffer storage, then the restart, link reset and injection fixes).
 
 .. list-table::
    :header-rows: 1
@@ -39,18 +39,18 @@ storage, which changed after the first freeze.
    * - Item
      - Value
    * - Standard cells of the synthesized netlist, flops at their scan twins
-     - 1,419,581 um2
+     - 1,425,302 um2
    * - Twelve SRAM macros
      - 1,519,699 um2
    * - Core side at 52%
-     - sqrt(2,939,280 / 0.52) = 2,377.5 um, rounded up to 629 rows of 3.78 um (2,377.62 um) and 4,954 sites of
-       0.48 um (2,377.92 um)
+     - sqrt(2,945,001 / 0.52) = 2,379.8 um, rounded up to 630 rows of 3.78 um (2,381.40 um) and 4,962 sites of
+       0.48 um (2,381.76 um)
    * - Ring band, pad, bond pad and seal ring band on each side
      - 60 + 180 + 70 + 70 = 380 um
    * - Die
-     - 2,377.92 + 2 x 380 = 3,138 um square (rounded up), die_area_um2 9,847,044
+     - 2,381.76 + 2 x 380 = 3,142 um square (rounded up), die_area_um2 9,872,164
    * - Core area
-     - 5,653,790 um2 (core_area_um2)
+     - 5,671,923 um2 (core_area_um2)
 
 After the scan enable tree, the clock trees and the repairs the core is 55% full.
 
@@ -191,7 +191,7 @@ reset_control synchronizes each reset pad into its own domain (assertion asynchr
 
 A cdc_fifo never clears one side's pointer while the other side runs. When one domain alone is reset, the reader empties the FIFO by loading its read pointer from the synchronized write pointer every cycle until both sides are out of reset, and the writer pushes nothing in that time. The pointers stay consistent, and a FIFO seen by a running domain never changes except by a push or a pop.
 
-chip_control gives the datapath its own reset, datapath_reset_n. It is core_reset_n, and it also falls for 4 cycles at the end of memory BIST and on a queue memory restart. It rises one core cycle after core_reset_n, which the FIFO flush order counts on. The register blocks and the ring's core side take core_reset_n, and the core sides of uplink_rx and channel_tx take datapath_reset_n. In test_mode datapath_reset_n is the core_rst_n pad.
+chip_control gives the datapath its own reset, datapath_reset_n. It is core_reset_n, and it also falls for 4 cycles at the end of memory BIST and on a queue memory restart. A restart first holds the matcher and waits until no read burst is in flight, because the reset would otherwise stop a burst that a channel has begun to send. It rises one core cycle after core_reset_n, which the FIFO flush order counts on. The register blocks and the ring's core side take core_reset_n, and the core sides of uplink_rx and channel_tx take datapath_reset_n. In test_mode datapath_reset_n is the core_rst_n pad.
 
 Core interfaces
 ---------------
