@@ -67,7 +67,11 @@ There are four uplinks, ul0 to ul3. Each has these pins, all timed to the rising
 
 A nibble is taken on each rising edge of link_clk with ulN_valid high. Inside a frame, ulN_valid may be low for any number of cycles, so a frame ends only where the next one starts. A frame is one or more cells of 64 bytes (128 nibbles). The first byte of a cell goes first, and the high nibble of each byte goes before the low one.
 
-ulN_ready is an advisory flow-control output. After the first rising edge of link_clk at which the decoder sees ulN_ready low, it may send at most 16 more valid nibbles. The switch takes them. Nibbles sent beyond that may be lost, and a lost nibble shows up as a partial cell. ulN_ready is low while the uplink is disabled, while the control memories are being initialized, while memory BIST runs, while either core_rst_n or link_rst_n is asserted, and while the buffer or the descriptor pool is nearly full (fewer than 12 free cells, or fewer than 8 times NUM_BEAMS free descriptors). It is never low because of queueing inside the switch. The buffer holds at most 504 cells and the pool at most 1020 - NUM_BEAMS descriptors in use (1004 at 16 beams), because each linked list inside keeps one entry at its tail (eight cell free lists, one queue per beam and four descriptor free lists). The free counts above are of those. Valid nibbles that arrive while ulN_ready is low for any reason other than flow control (disabled, initialization, BIST, reset) are discarded.
+ulN_ready is an advisory flow-control output. After the first rising edge of link_clk at which the decoder sees ulN_ready low, it may send at most 16 more valid nibbles. The switch takes them. Nibbles sent beyond that may be lost, and a lost nibble shows up as a partial cell. ulN_ready is low while the uplink is disabled, while the control memories are being initialized, while memory BIST runs, during a core or link reset, and while the buffer or the descriptor pool is nearly full (fewer than 12 free cells, or fewer than 8 times NUM_BEAMS free descriptors). It is never low because of queueing inside the switch. The buffer holds at most 504 cells and the pool at most 1020 - NUM_BEAMS descriptors in use (1004 at 16 beams), because each linked list inside keeps one entry at its tail (eight cell free lists, one queue per beam and four descriptor free lists). The free counts above are of those.
+
+After a link reset, ulN_ready rises at most 9 link_clk cycles after link_rst_n rises, unless another of the reasons above holds it low. It is launched high at the latest on the ninth rising edge of link_clk after that rise. Until it rises the uplink takes no nibble. A frame whose sof is sent earlier is discarded whole, and a sof sent in the first cycle in which ulN_ready shows high is taken. If flow control alone holds ulN_ready low at that point, the uplink still opens within those 9 cycles, and the rule of 16 nibbles above applies. After a core reset, ulN_ready rises only once initialization has ended and the uplink has been enabled again.
+
+Valid nibbles that arrive while ulN_ready is low for any reason other than flow control (disabled, initialization, BIST, reset) are discarded. A nibble discarded this way ends its frame, and the switch takes nothing more of that frame up to the next sof. A closure in which no nibble arrives does not end a frame, unless it is a core or link reset.
 
 Downlink ports
 --------------
@@ -96,7 +100,7 @@ There are four downlink channels, dl0 to dl3.
      - in
      - Asynchronous. While high, the channel stops sending.
 
-A channel sends its cells back to back, with valid high on every nibble, while it has cells and dlN_hold is low. dlN_valid falls at most 3 link_clk cycles after dlN_hold rises at the pin, possibly inside a cell. The channel goes on with the next nibble of the same cell once dlN_hold is low again. At the receiver, data changes at least 1.0 ns after and is stable at least 3.5 ns before each rising edge of dlN_clk.
+A channel sends its cells back to back, with valid high on every nibble, while it has cells and dlN_hold is low. dlN_valid falls at most 3 link_clk cycles after dlN_hold rises at the pin, possibly inside a cell. The channel goes on with the next nibble of the same cell once dlN_hold is low again. Only core_rst_n and link_rst_n can cut a cell that a channel has begun. A queue memory restart or the end of memory BIST can lose cells that wait in the switch, but never one that has started on a downlink. At the receiver, data changes at least 1.0 ns after and is stable at least 3.5 ns before each rising edge of dlN_clk.
 
 Cell format
 -----------
@@ -154,7 +158,7 @@ A cell is dropped and counted in the uplink's counters in these cases:
 
 A destination beam whose queue is at its configured limit is skipped, and the skip is counted in that beam's counter. The cell still goes to the other beams.
 
-Cells of one uplink to one beam leave in the order in which they arrived. Between uplinks, and between beams, the order is free.
+Cells of one uplink to one beam leave each channel in the order in which they arrived. Across channels, between uplinks and between beams, the order is free.
 
 Register ring
 -------------
@@ -204,7 +208,7 @@ Two frames must be at least one idle bit apart. The node that matches the node f
    * - 11
      - The previous access failed (its target was in reset, or it touched a control memory before initialization ended). Data is 0. This frame's operation was taken.
 
-After ring_rst_n the first reply of every node is status 01 with data 0. The ring takes its first start bit on the third rising edge of ring_clk after ring_rst_n rises. A frame cut by ring_rst_n is not continued: ring_in must stay 0 until a new frame starts. Data and status leave most significant bit first. A write to a read-only register, or to an address that is not listed, is taken and ignored, and a read of an unlisted address returns 0.
+After ring_rst_n the first reply of every node is status 01 with data 0. The ring takes its first start bit on the third rising edge of ring_clk after ring_rst_n rises. ring_in must be 0 on the first two rising edges of ring_clk after ring_rst_n rises, because a frame begun on either of them would be read from one of its later 1 bits. A frame cut by ring_rst_n is not continued: ring_in must stay 0 until a new frame starts. Data and status leave most significant bit first. A write to a read-only register, or to an address that is not listed, is taken and ignored, and a read of an unlisted address returns 0.
 
 Register map
 ------------
@@ -231,7 +235,7 @@ Node 0: chip
    * - 0x002
      - status
      - R, W1C
-     - Bit 0 initialization done. Bit 1 memory BIST running. Bit 2 queue memory restart happened (sticky, write 1 to clear). Bit 3 link reset seen by the core (sticky, write 1 to clear).
+     - Bit 0 initialization done. Bit 1 memory BIST running. Bit 2 queue memory restart happened (sticky, write 1 to clear). Bit 3 link reset seen by the core (sticky, write 1 to clear). Bit 3 is set in every cycle in which the core, out of reset, sees link_rst_n asserted, so a write of 1 does not clear it while link_rst_n is low. The core sees link_rst_n from 2 core cycles after it falls until 2 link cycles and then 2 core cycles after it rises, and it is out of reset from 5 core cycles after core_rst_n rises. Each synchronizer that resolves late adds a cycle. A core reset alone therefore leaves bit 3 clear. After power-up bit 3 is set if link_rst_n rose 4 core cycles or more after core_rst_n and clear if it rose 3 core cycles or more before. In between it can be either.
 
 Nodes 1 to 4: uplinks 0 to 3
 
@@ -333,7 +337,7 @@ Node 11: memory BIST
    * - 0x000
      - start
      - W
-     - Write 1 to bit 0 to start the test of all twelve macros.
+     - Write 1 to bit 0 to start the test of all twelve macros. Reads 0.
    * - 0x001
      - status
      - R
@@ -409,8 +413,8 @@ Reset behaviour
    * - core_rst_n
      - Clears the queues, the matcher, the cell assemblers, every register of nodes 0 to 12 that is not an open handshake, the uplink enables, the beam map and the limits. Every cell in the switch is lost. ulN_ready falls at once. After the reset, every word of the four control memories is initialized (about 520 core cycles). The table is then empty and the uplinks stay disabled until enabled over the ring.
    * - link_rst_n
-     - Clears the uplink receivers and the downlink serializers. Partial cells are dropped and counted. Cells in the downlink buffers are lost. Queued cells stay queued, and no channel is served until the reset has ended. ulN_ready falls at once.
+     - Ends the frame of every uplink receiver and clears the downlink serializers. Partial cells are dropped and counted, each once, including a cell of which only the first nibbles were taken. A cell whose last nibble was sampled less than 3 link_clk cycles before link_rst_n fell can still be crossing to the core, and it is then dropped and counted as partial too. Cells in the downlink buffers are lost. Queued cells stay queued, and no channel is served until the reset has ended. ulN_ready falls at once.
    * - ring_rst_n
      - Clears the ring nodes. A ring access in flight is abandoned on the ring side. Its core side completes or is dropped whole.
 
-An access in the first cycle after a reset ends is handled normally. When several resets are asserted together, the effects add up.
+An access in the first cycle after a reset ends is handled normally. For an uplink a link reset ends when ulN_ready rises. When several resets are asserted together, the effects add up.

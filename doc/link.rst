@@ -224,6 +224,32 @@ The uplink is open when uplink_open is set in the core (enabled, initialization 
 
 ul_ready is a register launched on the rising edge of link_clk beside its pad. It is uplink_accept through a sync_cell, and it is low while core_in_reset_link or link_reset_echo is set. Its clear, uplink_ready_reset_n, falls at once when either core_rst_n or link_rst_n falls, so ulN_ready drops without waiting for a clock. This is the only register of the link side that a core-domain reset clears. It feeds only its pad.
 
+After link_rst_n rises, ul_ready waits longest for link_reset_echo, which is the end of the link reset as the core sees it, brought back to the link side. The table counts rising edges of link_clk from the first one after the rise (edge 1, with link_clk at 10 ns and core_clk at 8.33 ns), once with every synchronizer resolving on time and once with each resolving one cycle late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - On time
+     - Each one cycle late
+   * - u_link_sync releases link_reset_n
+     - edge 2
+     - edge 3
+   * - u_accept_sync, u_open_sync and u_core_copy_link leave reset with it and give 1 two edges later
+     - edge 4
+     - edge 5
+   * - u_link_copy_core clears link_in_reset_core on the second core edge after link_reset_n rises (the third if late)
+     - 26.7 ns after edge 1 at the latest
+     - 45.0 ns after edge 1 at the latest
+   * - u_link_echo clears link_reset_echo on the second link edge after that (the third if late)
+     - edge 4 or 5
+     - edge 8
+   * - ul_ready and open_shown turn high
+     - edge 5 or 6
+     - edge 9
+
+The interface's bound of 9 link_clk cycles is the late column. uplink_accept and uplink_open are core registers that a link reset does not touch, so both synchronizers give 1 on the same edge, and open_shown turns together with ul_ready. A sof sent in the first cycle in which ulN_ready shows high is therefore taken, and one sent earlier is discarded with the rest of its frame. When flow control holds uplink_accept low, open_shown still turns on that edge and ul_ready stays low.
+
 Headroom
 ~~~~~~~~
 
@@ -362,6 +388,8 @@ In simulation the pointer synchronizers and the reset copies take the same numbe
 A flush can move the read pointer by several steps at once, when it starts and whenever the writer was faster than the reader. The writer can then sample a mixed code for one cycle. That only happens while everything in the FIFO is being discarded, and the writer is blocked within two of its own cycles, after which the codes agree again.
 
 A word pushed in the very cycle in which the writer's reset asserts may be damaged. The serializer takes it only before it sees the writer's reset and drops its word on core_in_reset_link. The cell assembler drops its partial cell on link_in_reset_core and discards every word that it pops after that, so a damaged uplink word can only change the partial count of that reset, by one.
+
+A link reset also cuts a cell whose last word is still crossing. The assembler keeps a complete cell through link_in_reset_core, so a cell is safe if its last word is popped no later than the core edge on which link_in_reset_core rises, and otherwise its partial cell is dropped and counted. The last word is pushed on the link edge after its last nibble is sampled and popped on the third core edge after the push, or the fourth if the write code synchronizer resolves late. link_in_reset_core rises on the second core edge after link_rst_n falls. With the write code synchronizer late and the link copy on time, the cell is therefore lost only when link_rst_n falls less than one link cycle and two core cycles, 10 + 2 x 8.33 = 26.7 ns, after the edge that sampled its last nibble (18.3 ns with every stage on time). The interface gives this as 3 link_clk cycles. A wait for a bank write does not lengthen it. The assembler pops the words of an unfinished cell as soon as they are seen, and it holds a complete cell only while the FIFO takes the first words of the next one, which cannot be a whole cell in 8 words.
 
 Resets
 ------

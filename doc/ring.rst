@@ -97,7 +97,7 @@ ring_rst_n during an access:
 
 The request toggle is cleared while a synchronized copy of ring_reset_n (ring_running in register_ring, two ring cycles behind the reset) is low, which gives both toggles a known value at power-up because the core side follows the request while it sees the ring in reset. Clearing the toggle can look like a new request to the core. That request arrives while ring_in_reset_core is high, because the copy of the ring reset reaches the core within three core cycles and the clear comes two ring cycles after the reset, so the core closes it with an error and no access. We use the synchronized copy rather than ring_reset_n itself so that the clear never races that copy.
 
-The ring leaves reset on the second rising edge of ring_clk after ring_rst_n rises, through the reset synchronizer. The first start bit that the ring can take is therefore the one sampled on the third rising edge after the release. A frame that ring_rst_n cut must not be continued after the reset, because its later bits would be read as a new frame. ring_in stays 0 from the reset until the next start bit.
+The ring leaves reset on the second rising edge of ring_clk after ring_rst_n rises, through the reset synchronizer. The first start bit that the ring can take is therefore the one sampled on the third rising edge after ring_rst_n rises. A frame that ring_rst_n cut must not be continued after the reset, and no frame may start on the first two edges, because in either case a later 1 bit of the frame would be read as a start bit. ring_in stays 0 from the reset until the next start bit.
 
 Register blocks
 ---------------
