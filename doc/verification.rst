@@ -31,10 +31,10 @@ Uplink drivers
   Nibbles change 2 ns after the rising edge of link_clk. ulN_ready is sampled on the falling edge, which stands for the decoder seeing it at the next rising edge. After ready is seen low the driver sends at most 16 more valid nibbles, and it sends none while ready has been low since reset, so nothing is lost to the disabled or initializing uplink. A run can make a driver ignore ready. Items are whole cells, cells cut after any number of nibbles, frames of several cells, and cells with idle cycles inside.
 
 Downlink receivers
-  Each samples on the rising edge of its own dlN_clk and assembles 128 nibbles from sof. A sof inside a cell, a nibble outside a cell, or valid falling inside a cell while hold has been low for more than four link cycles is an error, except in the window of a reset. After dlN_hold rises at most 3 more valid nibbles may arrive. Data, valid and sof must change at least 1.0 ns after a rising edge of dlN_clk and settle 3.5 ns before the next, and dlN_clk must rise every 10 ns. These timing checks pause from a reset pin falling until 200 ns after it rises, because a reset changes the outputs at once.
+  Each samples on the rising edge of its own dlN_clk and assembles 128 nibbles from sof, in every run. A sof inside a cell, a nibble outside a cell, or valid falling inside a cell while hold has been low for more than four link cycles is an error. The only exception is a cell during which core_rst_n or link_rst_n has fallen, because those are the only two cuts that the interface allows. A queue memory restart or the end of a BIST may lose cells, but a cell that has started must leave whole. After dlN_hold rises at most 3 more valid nibbles may arrive. Data, valid and sof must change at least 1.0 ns after a rising edge of dlN_clk and settle 3.5 ns before the next, and dlN_clk must rise every 10 ns. These timing checks pause from a reset pin falling until 200 ns after it rises, because a reset changes the outputs at once.
 
 Ring master
-  Frames of 51 bits leave 5 ns after ring_clk rises, one idle bit apart, and replies are collected from ring_out on the falling edge. The echoed node, operation and address must match the frame sent, and a reply with status 10 or 11 must carry data 0. A single access is its frame followed by no-operation frames until the node is no longer busy. Batches of accesses are streamed, ordered round robin over the nodes, and each result is taken from the next frame to the same node. A frame can also be sent alone, leaving its result in the node for a later frame. A frame is stopped when ring_rst_n falls, and after ring_rst_n rises the first start bit is placed on the third rising edge, as the interface document requires.
+  Frames of 51 bits leave 5 ns after ring_clk rises, one idle bit apart, and replies are collected from ring_out on the falling edge. The echoed node, operation and address must match the frame sent, and a reply with status 10 or 11 must carry data 0. A single access is its frame followed by no-operation frames until the node is no longer busy. Batches of accesses are streamed, ordered round robin over the nodes, and each result is taken from the next frame to the same node. A frame can also be sent alone, leaving its result in the node for a later frame. Where one counter is read again and again, one frame a node is sent each time and its reply gives the value of the read before, which halves the ring time. A frame is stopped when ring_rst_n falls, and after ring_rst_n rises the first start bit is placed on the third rising edge, as the interface document requires.
 
 Monitors
   ulN_ready must be low while the uplink is disabled, initializing, in BIST or in reset (30 ns after a reset pin falls). No downlink nibble may appear from power-up, or after a core reset, a BIST or a queue memory restart, until the table is written and the uplinks are enabled. Unknown values on ready or valid are errors.
@@ -81,10 +81,10 @@ Runs
      - Per uplink, a sof inside a cell after 1, 8, 63, 88, 120 and 127 nibbles and at random points, short last cells of multi-cell frames, two cut cells in a row, empty masks, and idle cycles inside cells. Every good cell must arrive intact, partial and empty exact. Then the channel maps turned by one, two and three channels, so every beam leaves on every channel, and the four channels released together after a backlog, so they run in step and several queues release their heads in one cycle, all counters exact. A write clears the counter written, and every other uplink and channel counter reads back unchanged. Last, the descriptor pool is filled as in test=backpressure, and ready must fall with exactly the descriptor that leaves fewer than 8 times NUM_BEAMS free, so that none was lost.
      - R1
    * - test=ecc seed=6
-     - Node 12 injection with the scrubber off. One bit in a table entry: 5 cells delivered, corrected counter exactly 5, the entry reads back corrected with bit 30. Two bits: 4 cells dropped and counted as uncorrectable, bit 31 on read-back, and cells flow after a rewrite. One bit in descriptor memory 0 and in the reference counts with the scrubber on: cells delivered, corrected counter moves. Two bits in each descriptor memory and in the reference counts in mid-traffic: queue memory restart (status bit 2, enables cleared, beam maps kept, initialization again), no copy on a wrong beam, no cell before the uplinks are enabled again, then traffic flows. Then single errors in 16 idle entries, scrubbed at interval 1 while all four uplinks send cells cut after their first word (a lookup about every other cycle): the corrected counter moves by exactly 16, every entry reads back as written without bit 30, and every cut cell is counted as partial. Sixteen ring reads of entries that none of these cells uses are taken between their lookups, and each must return its own entry. One entry is given a single error twice at interval 32: the two corrections are one pass of 512 steps apart (136.5 us, within 6 us). Last, every node 12 register is read back after a write to each of them in turn: only the register written changes, and the four uncorrectable counters, each holding a count, still hold them until their own write.
+     - Node 12 injection with the scrubber off. One bit in a table entry: 5 cells delivered, corrected counter exactly 5, the entry reads back corrected with bit 30. Two bits: 4 cells dropped and counted as uncorrectable, bit 31 on read-back, and cells flow after a rewrite. One bit in descriptor memory 0 and in the reference counts with the scrubber on: cells delivered, corrected counter moves. Two bits in each descriptor memory and in the reference counts in mid-traffic: queue memory restart (status bit 2, enables cleared, beam maps kept, initialization again), no copy on a wrong beam, no cell before the uplinks are enabled again, then traffic flows. For the reference counts every uplink sends one-cell frames at line rate to its own beam and channel, with limits of 1023, so every channel is inside a cell when the restart comes, and every cell that has started must still leave whole. Then single errors in 16 idle entries, scrubbed at interval 1 while all four uplinks send cells cut after their first word (a lookup about every other cycle): the corrected counter moves by exactly 16, every entry reads back as written without bit 30, and every cut cell is counted as partial. Sixteen ring reads of entries that none of these cells uses are taken between their lookups, and each must return its own entry. One entry is given a single error twice at interval 32: the two corrections are one pass of 512 steps apart (136.5 us, within 6 us). Last, every node 12 register is read back after a write to each of them in turn: only the register written changes, and the four uncorrectable counters, each holding a count, still hold them until their own write.
      - S3
    * - test=reset_link seed=7
-     - Six link resets of 640 ns with every channel held and cells queued: one with uplink 0 one word short of a full cell, one just before a core_clk edge, others at random phases. Ready must fall within 30 ns and no downlink nibble may appear during the reset. Queued cells must all leave afterwards (at most 3 a channel may be lost in the downlink buffers), partial counts only cut cells, and status bit 3 is set by the resets and clears. It is cleared before them by a write that stays the access held in node 0 until the status is read again. Then nine pairs of link resets: the first empties the channel FIFOs with cells queued, and the second comes 19 to 27 core cycles after the first ends, so it cuts the first burst of every channel after 0 to 8 words. Each channel must then send three cells or more, and over the nine pairs a cell starts on every word of each channel FIFO. Last, in test mode with all three clock pins driven by one 40 ns clock, a copy for each channel is held behind dlN_hold, core_rst_n and link_rst_n fall together and rise in the same instant, and no nibble may leave afterwards, because every FIFO clear then follows the pads. Then a read of node 4 meets core_rst_n alone, which in test mode leaves its handshake open until the reset ends, so the next frame finds node 4 busy and its reply must carry data 0. The read must then end with status 01 and the cleared counter.
+     - Six link resets of 640 ns with every channel held and cells queued: one with uplink 0 one word short of a full cell, one just before a core_clk edge, others at random phases. Ready must fall within 30 ns and no downlink nibble may appear during the reset. Queued cells must all leave afterwards (at most 3 a channel may be lost in the downlink buffers), partial counts only cut cells, and status bit 3 is set by the resets and clears. It is cleared before them by a write that stays the access held in node 0 until the status is read again. Then nine pairs of link resets: the first empties the channel FIFOs with cells queued, and the second comes 19 to 27 core cycles after the first ends, so it cuts the first burst of every channel after 0 to 8 words. Each channel must then send three cells or more, and over the nine pairs a cell starts on every word of each channel FIFO. Then 14 link resets that each cut one cell on every uplink, of 1 to 8, 12, 16, 20, 24 to 120 in steps of 8, and 127 nibbles, first after idle and then straight after a whole cell at line rate. The four cuts of a reset end on one link edge and the reset falls in the second link cycle after it. After ready rises every uplink sends a whole cell, which must arrive, and each partial counter must have risen by exactly one for its cut. The whole cells ahead of the cuts go to beams that no channel serves until the end, so none of them sits in a downlink buffer at a reset, and all must then arrive, with the cells counter exact. Last, in test mode with all three clock pins driven by one 40 ns clock, a copy for each channel is held behind dlN_hold, core_rst_n and link_rst_n fall together and rise in the same instant, and no nibble may leave afterwards, because every FIFO clear then follows the pads. Then a read of node 4 meets core_rst_n alone, which in test mode leaves its handshake open until the reset ends, so the next frame finds node 4 busy and its reply must carry data 0. The read must then end with status 01 and the cleared counter.
      - R2, S2
    * - test=reset_core seed=8 and seed=12
      - Core resets of 640 ns in mid-traffic at random phases, one with the assembler one word short. A table write in the first ring cycle after the reset ends must return status 11 and leave the entry empty, and work after initialization. An identity read in the first ring cycle after a reset must succeed. Registers read their reset values, no cell leaves until the table is written and the uplinks enabled. Ten core resets swept across the cycles of a ring read and a ring write: the read returns the identity or status 11, the write is done whole or not at all and touches no other register.
@@ -93,7 +93,7 @@ Runs
      - Ring latency of 13 cycles. Ten ring resets swept across a table write and an identity read while traffic runs, which must go on untouched. The first reply after each is status 01 with data 0, the frame on the third edge is taken, and the cut write is done whole or not at all, with entry 0 unchanged. Then all three resets together in mid-traffic: identity, cleared registers, an empty table, and no cell before configuration. Last, core_clk at half its rate (16.67 ns), so the core answers an access only after two ring cycles: reads of two registers with different values alternate on every node and each must return its own value, and on every uplink cells with a cell cut after one word between them must each get their own table entry.
      - R6, R9
    * - test=bist seed=10
-     - BIST from node 11 in idle (the parallel test of all twelve macros, between the lines ``FIGURE bist_start_ns`` and ``FIGURE bist_end_ns``) and in mid-traffic: running seen on node 11 (in mid-traffic also in the chip status), ready low, passed with no failing macro, enables cleared, initialization again, and traffic exact once the table is rewritten. Before the idle test an enable write goes to node 0 alone, with no frame to fetch its result, and node 0 sees no frame until the test has ended: the enables must still read 0 after it.
+     - BIST from node 11 in idle (the parallel test of all twelve macros, between the lines ``FIGURE bist_start_ns`` and ``FIGURE bist_end_ns``) and in mid-traffic: running seen on node 11 (in mid-traffic also in the chip status), ready low, passed with no failing macro, enables cleared, initialization again, and traffic exact once the table is rewritten. Before the idle test an enable write goes to node 0 alone, with no frame to fetch its result, and node 0 sees no frame until the test has ended: the enables must still read 0 after it. Before the idle test a single error is armed in node 12 for a queue memory drawn from the seed (descriptor memory 0 at seed 10), and before the mid-traffic test one for the table, with the scrubber off. BIST uses no functional port, so the injection must be taken by the first write after the test, which is the initialization walk's write of word 0 (Lookup and assembly, section Init walk). The inject register must then read as written with bit 31 clear. Table entry 0 must read 0x40000000 (the empty entry, corrected) and entries 1, 2, 255 and 511 must read 0, and the table's corrected counter must rise by exactly one for that read. The queue memory's word is found by the scrubber at interval 1, and its corrected counter must rise by exactly one.
      - R5
    * - test=broadcast seed=11
      - Line-rate broadcast of alternating-bit payload (words of 0xAA and 0x55) from all four uplinks to every beam, limits 32, between the lines ``FIGURE broadcast_start_ns`` and ``FIGURE broadcast_end_ns``. Every uplink must keep line rate, and every copy and skip is accounted for. Afterwards the descriptor pool is filled as in test=backpressure: every descriptor must be back in it.
@@ -109,7 +109,7 @@ In test=workload the bench records the time of the first nibble of every cell on
 Results
 -------
 
-These are the runs made in Verilator by the sign-off's bench check against the RTL as integrated into the repository (NUM_BEAMS 12), with the kit's SRAM, pad and cell models, four runs at a time. The run times were taken on a machine busy with other jobs.
+These are the runs made in Verilator by the sign-off's bench check against the RTL of commit b192bf2 (NUM_BEAMS 12), with the kit's SRAM, pad and cell models, four runs at a time. The run times were taken on a machine busy with other jobs (load average about 9.5 on 15 cores).
 
 .. list-table::
    :header-rows: 1
@@ -121,60 +121,80 @@ These are the runs made in Verilator by the sign-off's bench check against the R
    * - test=workload seed=1
      - pass, FIGURE cell_interval_cycles 154 (153.61 on every uplink and channel)
      - 331 us
-     - 0.8 s
+     - 3.2 s
    * - test=multicast seed=2
      - pass
      - 425 us
-     - 1.0 s
+     - 4.2 s
    * - test=oversub seed=3
      - pass
      - 499 us
-     - 1.2 s
+     - 4.4 s
    * - test=backpressure seed=4
      - pass, ready fell with cell 493 of 504 and with descriptor 913 of 1008, beam 0 held 301 copies with the buffer full, 9 cells dropped as pool past ready
      - 1482 us
-     - 4.1 s
+     - 14.2 s
    * - test=malformed seed=5
      - pass
      - 775 us
-     - 1.8 s
+     - 5.7 s
    * - test=ecc seed=6
-     - pass, 16 single errors scrubbed under lookups in 41.8 us, one entry scrubbed again after 134.6 us (136.5 us expected)
-     - 2129 us
-     - 6.5 s
+     - fail, dl1 and dl2 cut at the restart of the reference count memory (below), 16 single errors scrubbed under lookups in 41.8 us, one entry scrubbed again after 134.6 us (136.5 us expected)
+     - 2133 us
+     - 21.3 s
    * - test=reset_link seed=7
-     - pass, one busy reply of node 4 across the core reset in test mode (422 checks)
-     - 1096 us
-     - 4.7 s
+     - fail, 16 cut cells not counted as partial (below), one busy reply of node 4 across the core reset in test mode (586 checks)
+     - 1329 us
+     - 11.2 s
    * - test=reset_core seed=8
      - pass (5 of the 10 cut accesses ended well, 5 failed)
      - 887 us
-     - 2.2 s
+     - 6.0 s
    * - test=reset_ring seed=9
      - pass (2 of the 5 cut table writes done)
      - 1110 us
-     - 2.8 s
+     - 10.3 s
    * - test=bist seed=10
-     - pass, BIST takes 95.4 us in idle and 92.8 us in mid-traffic
-     - 797 us
-     - 1.9 s
+     - fail, injections taken by the end of BIST (below), BIST takes 95.4 us in idle and 92.8 us in mid-traffic
+     - 945 us
+     - 9.2 s
    * - test=broadcast seed=11
      - pass
      - 580 us
-     - 2.1 s
+     - 6.1 s
    * - test=reset_core seed=12
      - pass
      - 880 us
-     - 3.0 s
+     - 8.4 s
 
-The twelve runs take 29.6 s together. Seeds 21 and 22 of every run also pass. An earlier state of the RTL also set status bit 3 after a core reset alone, which test=reset_core caught. Before the RTL was ready the bench was brought up against a behavioural model of the pins kept outside the repository, with ten seeded faults (label and beam rewrite, hold delay, order, ready threshold, partial, skip and ECC counters, the table access before initialization, the end of BIST), each of which failed its run. No check of this bench fails on the RTL itself.
+The twelve runs took 103 s together. The bench before the checks of the restart cut, the partial count at a link reset and the injection across BIST took 117 s right after them under the same load, and 88 s half an hour earlier with less load, so the load decides the run time far more than the bench. Those checks add 385 us of simulated time, to 11.4 ms for the twelve runs: 233 us in test=reset_link, 148 us in test=bist and 4 us in test=ecc. Of the time in test=bist, 100 us is the failing scrub wait, which runs to its limit and which a passing run does not wait out.
 
-The sign-off's coverage check over the twelve runs gives 98.5% of the RTL's lines and 97.8% of its branches. The points left are mostly BIST compare failures (the macro models cannot be made to fail from the pins) and a few collisions of the scrubber with functional writes.
+Three runs fail on this RTL, each on a rule of the Cell switch interface, and they stay in as misses until the RTL keeps those rules. Every line that they report is one of these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rule
+     - Lines reported
+   * - test=ecc seed=6
+     - A channel sends its cells back to back, with valid high on every nibble, and every cell leaves as a one-cell frame (Downlink ports). Cuts come only from core_rst_n and link_rst_n (Reset behaviour).
+     - ``dl1_valid fell inside a cell after 112 of 128 nibbles while hold is low``, the same for dl2, at the restart of the reference count memory
+   * - test=reset_link seed=7
+     - A cell being received when link_rst_n is asserted counts as partial (Forwarding rules).
+     - ``uplink 0 partial counter rose by 0 for a cell cut by link_rst_n after 1 of 128 nibbles with the uplink idle before it, expected 1``, the same for cells cut after 2 to 7 nibbles with the uplink idle, and after 1 to 8 and 12 nibbles straight after a whole cell
+   * - test=bist seed=10
+     - The next write to the armed memory stores the flipped word, and bit 31 then clears (Register map, node 12).
+     - ``corrected counter of memory 1 moved by 0 in a scrub pass after memory BIST with bit 29 armed, expected 1``, ``table entry 0 reads 00000000 after memory BIST with bit 20 of the table armed, expected 40000000``, ``table corrected counter moved by 0 for one read of entry 0, expected 1``
+
+With seeds 21 and 22 the same three runs fail in the same way, and every other run passes. With the clock phases and reset points of those seeds the partial counter also stays put for a cell of 8 nibbles after idle, and with seed 22 for one of 16 nibbles straight after a whole cell. The twelve runs give the same verdicts and lines in the project's simulator. An earlier state of the RTL also set status bit 3 after a core reset alone, which test=reset_core caught. Before the RTL was ready the bench was brought up against a behavioural model of the pins kept outside the repository, with ten seeded faults (label and beam rewrite, hold delay, order, ready threshold, partial, skip and ECC counters, the table access before initialization, the end of BIST), each of which failed its run.
+
+The sign-off's coverage check over the twelve runs gave 98.5% of the RTL's lines and 97.8% of its branches with the bench before the three checks, which was not run again. The points left are mostly BIST compare failures (the macro models cannot be made to fail from the pins) and a few collisions of the scrubber with functional writes.
 
 Mutants
 -------
 
-The sign-off's mutant check draws 30 mutants over all modules and 20 in control logic. The bench as it was before the checks above caught 21 of 30 and 15 of 20, on the draw of the RTL before its last change. This bench catches 30 of 30 and 18 of 20 on the default draw of the present RTL, and 26 of 30 and 20 of 20 on the draw of seed 3 (bars 26 and 14). A stuck bit in the matcher's choice between two channels for one beam, in the earlier draw only, is still not caught, for the reason given under Not covered. The table lists the mutants that needed the checks above, with the run that catches each, and the reason for each that still survives.
+The sign-off's mutant check draws 30 mutants over all modules and 20 in control logic. It needs every run to pass without a mutant, so it was not run with the three failing runs, and the figures below are those of the bench before them. The bench as it was before the checks above caught 21 of 30 and 15 of 20, on the draw of the RTL before its last change. This bench catches 30 of 30 and 18 of 20 on the default draw of the present RTL, and 26 of 30 and 20 of 20 on the draw of seed 3 (bars 26 and 14). A stuck bit in the matcher's choice between two channels for one beam, in the earlier draw only, is still not caught, for the reason given under Not covered. The table lists the mutants that needed the checks above, with the run that catches each, and the reason for each that still survives.
 
 .. list-table::
    :header-rows: 1
@@ -236,3 +256,7 @@ Not covered
 -----------
 
 Gate-level runs were not made here. Scan, the scan clock and capture timing are not a bench matter. The decoder ignoring ready is tried only with a full buffer and with the descriptors short, and an overflow of the uplink FIFO itself is never reached. A link reset is swept over the cycles of a channel's burst into its FIFO (nine offsets), but not over every cycle of an uplink's transfer, only over six phases a run, and the ring resets over ten. NUM_BEAMS other than the default is read from the identity register and used, but only the default 12 was run. test_mode is set only in the last part of test=reset_link. The share of the copies that each channel takes of a beam that several channels serve is not checked, because the Cell switch interface asks only that each copy leaves on exactly one of them. The core clock is slowed to half its rate in test=reset_ring only. At 40 MHz an uplink at line rate already loses cells, which the interface does not cover, so the run stays at 60 MHz.
+
+The partial count at a link reset is swept over 25 of the 127 cell lengths (1 to 8, 12, 16, 20, then every eighth length up to 120, and 127), because every length, after idle and after a whole cell, would take about 0.8 ms of simulated time in place of 0.23 ms. The reset falls at a random point of the second link cycle after the last nibble, not at every phase of the uplink's word. A queue memory restart is made with every channel inside a cell only for the reference count memory, and the descriptor memories are restarted under mixed traffic.
+
+The Cell switch interface does not give the order of the initialization walk, so the table entry that takes an injection armed across BIST is taken from Lookup and assembly, section Init walk (word 0 first). Nor does it say that the scrubber reads the queue memories, or when a queue memory word is read at all. The bench therefore finds a single error in a queue memory with the scrubber at interval 1, as test=ecc already does, and one queue memory is armed in each run (descriptor memory 0 at seed 10, the reference counts at seed 21, descriptor memory 1 at seed 22).

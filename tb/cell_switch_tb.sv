@@ -204,7 +204,8 @@ module cell_switch_tb;
   realtime     rx_start [4];
   realtime     channel_sof_times [4][$];
   bit          downlink_quiet;
-  bit          downlink_cut_allowed;
+  bit          reset_in_cell [4];
+  int          reset_cuts [4];
   bit          monitors_on;
   int          hold_valid_count [4];
   int          hold_low_edges [4];
@@ -403,12 +404,18 @@ module cell_switch_tb;
     endfunction
 
     // a cell cut after some nibbles; the next frame's sof drops it as partial
-    function automatic void send_cut(int u, int index, int nibbles, bit sof = 1, int idle_percent = 0);
+    function automatic void send_cut(int u, int index, int nibbles, bit sof = 1, int idle_percent = 0, int gap = 0);
       uplink_item item;
       item = new(new_cell(u, index, 0), nibbles, sof, 0);
       item.idle_percent = idle_percent;
+      item.gap = gap;
       tx_queue[u].push_back(item);
       model.expect_partial(u);
+    endfunction
+
+    // Only core_rst_n and link_rst_n may cut a cell, so a cut is excused when one of them fell after its sof.
+    function automatic bit cut_by_reset(int c);
+      return reset_in_cell[c] || core_rst_n !== 1'b1 || link_rst_n !== 1'b1;
     endfunction
 
     // one nibble of a downlink receiver
@@ -423,8 +430,13 @@ module cell_switch_tb;
       if (dl_valid(c) !== 1'b1) begin
         if (dl_valid(c) !== 1'b0)
           fail($sformatf("dl%0d_valid is unknown", c));
-        if (rx_position[c] != 0 && hold_low_edges[c] > 4 && !downlink_cut_allowed)
-          fail($sformatf("dl%0d_valid fell inside a cell at nibble %0d while hold is low", c, rx_position[c]));
+        if (rx_position[c] != 0 && hold_low_edges[c] > 4) begin
+          if (cut_by_reset(c))
+            reset_cuts[c]++;
+          else
+            fail($sformatf("dl%0d_valid fell inside a cell after %0d of 128 nibbles while hold is low", c, rx_position[c]));
+          rx_position[c] = 0;
+        end
         return;
       end
       valid_nibbles[c]++;
@@ -441,13 +453,17 @@ module cell_switch_tb;
 
       if (dl_sof(c) === 1'b1) begin
         if (rx_position[c] != 0) begin
-          if (!downlink_cut_allowed)
+          if (cut_by_reset(c))
+            reset_cuts[c]++;
+          else
             fail($sformatf("dl%0d started a cell after only %0d nibbles of the previous one", c, rx_position[c]));
         end
+        if (core_rst_n === 1'b1 && link_rst_n === 1'b1)
+          reset_in_cell[c] = 0;
         rx_position[c] = 0;
         rx_start[c] = $realtime;
       end else if (rx_position[c] == 0) begin
-        if (!downlink_cut_allowed)
+        if (!cut_by_reset(c))
           fail($sformatf("dl%0d sends a nibble outside a cell (no sof)", c));
         return;
       end
@@ -1050,9 +1066,9 @@ module cell_switch_tb;
 
     // end of run
     function automatic void finish_run();
-      $display("%s: %0d checks, %0d errors, %0d cells sent, %0d cells received, ended at %0.1f us", test_name, checks, errors,
-               tx_cells[0] + tx_cells[1] + tx_cells[2] + tx_cells[3], rx_cells[0] + rx_cells[1] + rx_cells[2] + rx_cells[3],
-               $realtime / 1000.0);
+      $display("%s: %0d checks, %0d errors, %0d cells sent, %0d cells received, %0d cut by resets, ended at %0.1f us", test_name,
+               checks, errors, tx_cells[0] + tx_cells[1] + tx_cells[2] + tx_cells[3], rx_cells[0] + rx_cells[1] + rx_cells[2] + rx_cells[3],
+               reset_cuts[0] + reset_cuts[1] + reset_cuts[2] + reset_cuts[3], $realtime / 1000.0);
       if (errors == 0 && checks > 0)
         $display("BENCH PASS");
       else
@@ -1211,9 +1227,10 @@ module cell_switch_tb;
       valid_nibbles[c] = 0;
       hold_valid_count[c] = 0;
       hold_low_edges[c] = 0;
+      reset_in_cell[c] = 0;
+      reset_cuts[c] = 0;
     end
     downlink_quiet = 0;
-    downlink_cut_allowed = 0;
     monitors_on = 0;
     last_delivery = 0;
     quiet_reports = 0;
@@ -1239,6 +1256,10 @@ module cell_switch_tb;
 
   always @(posedge core_rst_n or posedge link_rst_n)
     reset_release_time = $realtime;
+
+  always @(negedge core_rst_n or negedge link_rst_n)
+    for (int c = 0; c < 4; c++)
+      reset_in_cell[c] = 1;
 
   initial
     core_edges = 0;

@@ -735,7 +735,10 @@
       read_counters(snapshot, 0, 0, 0, 0, 1);
     endtask
 
-    task automatic queue_restart(int memory, int first, int second);
+    // A restart may lose cells, but a cell that has started on a downlink must leave whole. With
+    // own_channels every uplink sends to beam u alone, so each channel sends back to back and is inside a
+    // cell when the restart comes.
+    task automatic queue_restart(int memory, int first, int second, bit own_channels = 0);
       bit seen;
       bit [31:0] value;
       counter_snapshot ecc_before;
@@ -745,20 +748,25 @@
       ecc_before = new();
       read_ecc(ecc_before);
       ring_write(NODE_CHIP, 2, 32'h4);
+      if (own_channels)
+        write_limits(1023);
       model.allow_skips = 1;
       model.clear_counts();
       for (int u = 0; u < 4; u++) begin
         traffic_entries[u].delete();
-        for (int b = 0; b < num_beams; b++)
-          traffic_entries[u].push_back(unicast_entry(b));
-        traffic_entries[u].push_back(95);
+        if (own_channels)
+          traffic_entries[u].push_back(unicast_entry(u));
+        else begin
+          for (int b = 0; b < num_beams; b++)
+            traffic_entries[u].push_back(unicast_entry(b));
+          traffic_entries[u].push_back(95);
+        end
         traffic_left[u] = -1;
       end
       #10000.0;
       armed = $realtime;
       last_counts_valid = 0;
       ring_write(NODE_ECC, 0, inject_word(memory, first, second, 1));
-      downlink_cut_allowed = 1;
       poll_status(2, 400, seen);
       check(seen, $sformatf("no queue memory restart after a double error in memory %0d", memory));
       for (int u = 0; u < 4; u++)
@@ -777,9 +785,6 @@
             $sformatf("uncorrectable counter of memory %0d did not count", memory));
       #3000.0;
       downlink_quiet = 1;
-      downlink_cut_allowed = 0;
-      for (int c = 0; c < 4; c++)
-        rx_position[c] = 0;
       #5000.0;
       model.flush_all();
       ring_write(NODE_CHIP, 2, 32'h4);
@@ -876,7 +881,7 @@
       // two bits flipped in each descriptor memory and in the reference counts: queue memory restart
       queue_restart(1, 6, 20);
       queue_restart(2, 2, 21);
-      queue_restart(3, 5, 14);
+      queue_restart(3, 5, 14, 1);
 
       // no double error is injected from here on, so the uncorrectable counters stand
       ecc_before = new();
@@ -1100,7 +1105,6 @@
     // link_rst_n alone while no uplink sends: cells in the channel buffers may be lost
     task automatic quiet_link_reset_assert();
       set_link_reset(0);
-      downlink_cut_allowed = 1;
       forbid_ready_after(30.0);
       #20.0;
       downlink_quiet = 1;
@@ -1111,9 +1115,6 @@
       downlink_quiet = 0;
       for (int u = 0; u < 4; u++)
         ready_forbidden[u] = 0;
-      for (int c = 0; c < 4; c++)
-        rx_position[c] = 0;
-      downlink_cut_allowed = 0;
     endtask
 
     // 1 ns after the next core edge whose count is the given phase
@@ -1188,6 +1189,147 @@
       model.flush_all();
     endtask
 
+    // One frame to each uplink node. Its reply carries the node's previous access, so reading the same
+    // counter at every call gives each value one call late, at half the ring time of an access and its fetch.
+    task automatic uplink_frames(bit [1:0] op, int address, output int values[4]);
+      ring_frame frames[4];
+      for (int u = 0; u < 4; u++) begin
+        frames[u] = new(NODE_UPLINK + u, op, address, 0);
+        ring_tx.push_back(frames[u]);
+      end
+      ring_wait(frames[3], ring_tx.size() + ring_flight.size());
+      for (int u = 0; u < 4; u++) begin
+        check(frames[u].replied && frames[u].reply_status == STATUS_OK,
+              $sformatf("frame to uplink %0d registers gave status %b", u, frames[u].reply_status));
+        values[u] = frames[u].reply_data;
+      end
+    endtask
+
+    // A cell cut by link_rst_n counts once as partial, whatever its length and whether the uplink was idle
+    // before it or had just sent a whole cell at line rate. The four uplinks cut cells of four lengths that
+    // end on the same link edge, and the reset falls in the second link cycle after that edge. The whole
+    // cells ahead of the cuts go to beams that no channel serves, so none of them sits in a downlink buffer
+    // at the reset, and every one must arrive once the beams are mapped again.
+    task automatic cuts_at_link_reset();
+      int lengths[$];
+      int held[4];
+      string before_cut;
+      int whole[4];
+      int counts[4];
+      int previous[4];
+      int rise[4];
+      string cases[4];
+      bit [31:0] maps[4];
+      counter_snapshot start_counts;
+
+      for (int n = 1; n <= 8; n++)
+        lengths.push_back(n);
+      lengths.push_back(12);
+      lengths.push_back(16);
+      lengths.push_back(20);
+      for (int n = 24; n <= 120; n += 8)
+        lengths.push_back(n);
+      lengths.push_back(127);
+
+      // the highest beam of each channel is held
+      for (int c = 0; c < 4; c++) begin
+        held[c] = c + 4 * ((num_beams - 1 - c) / 4);
+        maps[c] = default_map(c) & ~(32'd1 << held[c]);
+      end
+      write_maps(maps);
+      snapshot_now(start_counts);
+      model.clear_counts();
+      model.allow_skips = 0;
+      for (int u = 0; u < 4; u++) begin
+        whole[u] = 0;
+        rise[u] = 0;
+      end
+      uplink_frames(RING_READ, UPLINK_PARTIAL, previous);
+
+      for (int after_cell = 0; after_cell < 2; after_cell++) begin
+        if (after_cell)
+          before_cut = "straight after a whole cell";
+        else
+          before_cut = "with the uplink idle before it";
+        for (int g = 0; g < lengths.size(); g += 4) begin
+          int cut[4];
+          int longest;
+          realtime limit;
+
+          longest = 0;
+          for (int u = 0; u < 4; u++) begin
+            cut[u] = (g + u < lengths.size()) ? lengths[g + u] : 0;
+            if (cut[u] > longest)
+              longest = cut[u];
+          end
+          for (int u = 0; u < 4; u++)
+            if (cut[u] > 0) begin
+              if (after_cell) begin
+                void'(send_cell(u, unicast_entry(held[u]), 0, longest - cut[u]));
+                whole[u]++;
+                send_cut(u, unicast_entry(u), cut[u]);
+              end else
+                send_cut(u, unicast_entry(u), cut[u], 1, 0, longest - cut[u]);
+            end
+
+          // the last nibbles are taken on one edge
+          do
+            @(posedge link_clk);
+          while (!uplinks_idle());
+          @(posedge link_clk);
+          #(2.0 + rng.below(6000) / 1000.0);
+          quiet_link_reset_assert();
+          #620.0;
+          quiet_link_reset_release();
+
+          limit = $realtime + 5000.0;
+          while (!(ready_seen[0] && ready_seen[1] && ready_seen[2] && ready_seen[3]) && $realtime < limit)
+            @(negedge link_clk);
+          check($realtime < limit, "uplinks not ready 5 us after a link reset");
+          for (int u = 0; u < 4; u++) begin
+            void'(send_cell(u, unicast_entry(u)));
+            whole[u]++;
+          end
+          wait_sent(20);
+
+          // the counts before this reset come back now, and this reset's with the next frames
+          uplink_frames(RING_READ, UPLINK_PARTIAL, counts);
+          limit = $realtime + 20000.0;
+          while (model.pending_served() > 0 && $realtime < limit)
+            #200.0;
+          check($realtime < limit, $sformatf("%0d copies of the whole cells after a link reset still missing after 20 us",
+                                             model.pending_served()));
+          for (int u = 0; u < 4; u++) begin
+            if (g > 0 || after_cell)
+              check(delta(counts[u], previous[u]) == rise[u],
+                    $sformatf("uplink %0d partial counter rose by %0d for %s, expected %0d", u, delta(counts[u], previous[u]),
+                              cases[u], rise[u]));
+            previous[u] = counts[u];
+            rise[u] = cut[u] > 0 ? 1 : 0;
+            cases[u] = $sformatf("a cell cut by link_rst_n after %0d of 128 nibbles %s", cut[u], before_cut);
+          end
+        end
+      end
+
+      uplink_frames(RING_READ, UPLINK_CELLS, counts);
+      for (int u = 0; u < 4; u++)
+        check(delta(counts[u], previous[u]) == rise[u],
+              $sformatf("uplink %0d partial counter rose by %0d for %s, expected %0d", u, delta(counts[u], previous[u]),
+                        cases[u], rise[u]));
+      uplink_frames(RING_NOP, 0, counts);
+      for (int u = 0; u < 4; u++)
+        check(delta(counts[u], start_counts.uplink[u][UPLINK_CELLS]) == whole[u],
+              $sformatf("uplink %0d cells counter moved by %0d over the link resets, %0d whole cells sent", u,
+                        delta(counts[u], start_counts.uplink[u][UPLINK_CELLS]), whole[u]));
+      last_counts_valid = 0;
+
+      // the held beams leave once they are mapped again
+      write_default_maps();
+      wait_delivered(100, "whole cells ahead of the cuts");
+      model.settle_maps();
+      note($sformatf("cells cut by link resets: %0d lengths from 1 to 127 nibbles, after idle and after a whole cell", lengths.size()));
+    endtask
+
     // link reset alone, in mid-traffic with cells queued
     task automatic test_reset_link();
       counter_snapshot start_counts;
@@ -1240,7 +1382,6 @@
           #(rng.below(40000) / 1000.0);
         asserted = $realtime;
         set_link_reset(0);
-        downlink_cut_allowed = 1;
         forbid_ready_after(30.0);
         traffic_stop();
         for (int u = 0; u < 4; u++) begin
@@ -1264,9 +1405,6 @@
         downlink_quiet = 0;
         for (int u = 0; u < 4; u++)
           ready_forbidden[u] = 0;
-        for (int c = 0; c < 4; c++)
-          rx_position[c] = 0;
-        downlink_cut_allowed = 0;
         lost_allowance += 12;
 
         // queued cells must survive the reset
@@ -1313,6 +1451,7 @@
       check(!value[3], "link reset status bit does not clear");
       model.allow_skips = 0;
       exact_traffic(8, "after the link resets");
+      cuts_at_link_reset();
       test_mode_resets();
     endtask
 
@@ -1464,7 +1603,6 @@
       set_core_reset(0);
       last_counts = new();
       last_counts_valid = 1;
-      downlink_cut_allowed = 1;
       forbid_ready_after(30.0);
       traffic_stop();
       for (int u = 0; u < 4; u++)
@@ -1474,9 +1612,6 @@
           #2500.0;
           model.flush_all();
           downlink_quiet = 1;
-          downlink_cut_allowed = 0;
-          for (int c = 0; c < 4; c++)
-            rx_position[c] = 0;
         end
       join_none
       // release just after a ring edge, so that the next frame starts in the first ring cycle after it
@@ -1727,7 +1862,6 @@
       #(6000.0 + rng.below(20000) / 1000.0);
       asserted = $realtime;
       ring_sender_paused = 1;
-      downlink_cut_allowed = 1;
       set_core_reset(0);
       set_link_reset(0);
       set_ring_reset(0);
@@ -1749,9 +1883,6 @@
         @(posedge ring_clk);
       ring_sender_paused = 0;
       model.flush_all();
-      for (int c = 0; c < 4; c++)
-        rx_position[c] = 0;
-      downlink_cut_allowed = 0;
       ring_read(NODE_CHIP, 0, value);
       check(value == identity, $sformatf("identity reads %08h after all resets", value));
       wait_init_done(50);
@@ -1898,16 +2029,71 @@
       wait_init_done(100);
     endtask
 
+    // BIST uses no functional port of the macros, so an injection armed before it is taken by the first
+    // write after it, the initialization walk's write of word 0, because the walk goes up from word 0 (Lookup
+    // and assembly, section Init walk). The armed bit clears only then. Entry 0 of the table then reads as
+    // the empty entry corrected, counted once. A queue memory word is read only inside the chip, so the
+    // scrubber is run to find it.
+    task automatic check_injection_after_bist(int memory, bit [31:0] armed, bit [31:0] corrected);
+      ring_frame operations[$];
+      ring_frame frame;
+      int entries[$];
+      bit [31:0] value;
+      realtime limit;
+
+      entries = '{0, 1, 2, 255, 511};
+      frame = new(NODE_ECC, RING_READ, 0, 0);
+      operations.push_back(frame);
+      if (memory == 0)
+        foreach (entries[i]) begin
+          frame = new(NODE_TABLE, RING_READ, entries[i], 0);
+          operations.push_back(frame);
+        end
+      ring_many(operations);
+      check(operations[0].reply_data == (armed & ~(32'd1 << 31)),
+            $sformatf("inject register reads %08h after memory BIST and the walk, armed with %08h", operations[0].reply_data, armed));
+
+      if (memory == 0) begin
+        for (int i = 1; i < operations.size(); i++)
+          check(operations[i].reply_data == (operations[i].address == 0 ? 32'h4000_0000 : 0),
+                $sformatf("table entry %0d reads %08h after memory BIST with bit %0d of the table armed, expected %08h",
+                          operations[i].address, operations[i].reply_data, armed[12:8],
+                          operations[i].address == 0 ? 32'h4000_0000 : 0));
+        ring_read(NODE_ECC, 1, value);
+        check(delta(value, corrected) == 1, $sformatf("table corrected counter moved by %0d for one read of entry 0, expected 1",
+                                                      delta(value, corrected)));
+      end else begin
+        ring_write(NODE_ECC, 9, (1 << 4) | 1);
+        limit = $realtime + 100000.0;
+        do
+          ring_read(NODE_ECC, 1 + memory, value);
+        while (delta(value, corrected) == 0 && $realtime < limit);
+        check(delta(value, corrected) == 1,
+              $sformatf("corrected counter of memory %0d moved by %0d in a scrub pass after memory BIST with bit %0d armed, expected 1",
+                        memory, delta(value, corrected), armed[12:8]));
+      end
+      ring_write(NODE_ECC, 9, (64 << 4) | 1);
+    endtask
+
     task automatic test_bist();
       counter_snapshot start_counts;
       realtime began;
+      int memory;
+      bit [31:0] armed;
+      bit [31:0] corrected;
 
       standard_setup();
       exact_traffic(6, "before memory BIST");
 
-      // idle: the parallel test of all twelve macros
+      // idle: the parallel test of all twelve macros, a queue memory armed
+      memory = 1 + rng.below(3);
+      armed = inject_word(memory, rng.below(32), 0, 0);
+      ring_write(NODE_ECC, 9, 64 << 4);
+      ring_read(NODE_ECC, 1 + memory, corrected);
+      ring_write(NODE_ECC, 0, armed);
       downlink_quiet = 1;
       run_bist("idle", 1);
+      check_injection_after_bist(memory, armed, corrected);
       model.flush_all();
       #3000.0;
       write_unicast_entries();
@@ -1915,14 +2101,19 @@
       enable_uplinks(4'hF);
       delivered_traffic(8, "after idle BIST");
 
-      // mid-traffic: the drain, then the test, then traffic again once the table is rewritten
+      // mid-traffic: the drain, then the test, then traffic again once the table is rewritten. The table is
+      // armed in the traffic, whose lookups only read it, with the scrubber off.
       write_entry(99, 32'h1 | (32'h1 << 5) | (32'h1 << 10), 99);
       model.allow_skips = 1;
       model.clear_counts();
       traffic_unicast(-1);
       for (int u = 0; u < 4; u++)
         traffic_entries[u].push_back(99);
-      #15000.0;
+      ring_write(NODE_ECC, 9, 64 << 4);
+      ring_read(NODE_ECC, 1, corrected);
+      armed = inject_word(0, rng.below(32), 0, 0);
+      ring_write(NODE_ECC, 0, armed);
+      #1000.0;
       began = $realtime;
       fork
         run_bist("mid-traffic", 0);
@@ -1939,6 +2130,7 @@
           downlink_quiet = 1;
         end
       join
+      check_injection_after_bist(0, armed, corrected);
       model.flush_all();
       write_unicast_entries();
       #3000.0;
