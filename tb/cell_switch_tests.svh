@@ -1206,14 +1206,21 @@
     endtask
 
     // A cell cut by link_rst_n counts once as partial, whatever its length and whether the uplink was idle
-    // before it or had just sent a whole cell at line rate. The four uplinks cut cells of four lengths that
-    // end on the same link edge, and the reset falls in the second link cycle after that edge. The whole
-    // cells ahead of the cuts go to beams that no channel serves, so none of them sits in a downlink buffer
-    // at the reset, and every one must arrive once the beams are mapped again.
+    // before it or had just sent a whole cell at line rate. Each reset cuts one cell on every uplink. Most
+    // cuts end on one link edge, and the reset falls in the second link cycle after the edge that sampled
+    // their last nibble. A late cut ends one edge later, so the reset falls before the receiver has had
+    // another edge to frame its last nibble, and a cut of one nibble is then only its sof in the capture
+    // register. Late cuts are made after idle only, since a whole cell sampled less than 3 link cycles
+    // before the reset may be dropped with the cut. The whole cells ahead of the cuts go to beams that no
+    // channel serves, so none of them sits in a downlink buffer at the reset, and every one must arrive
+    // once the beams are mapped again.
     task automatic cuts_at_link_reset();
+      int sweep[$];
+      int late_lengths[$];
       int lengths[$];
+      bit after_cell[$];
+      bit first_cycle[$];
       int held[4];
-      string before_cut;
       int whole[4];
       int counts[4];
       int previous[4];
@@ -1222,14 +1229,31 @@
       bit [31:0] maps[4];
       counter_snapshot start_counts;
 
+      // cases: the sweep and the late cuts after idle, then the sweep after a whole cell
       for (int n = 1; n <= 8; n++)
-        lengths.push_back(n);
-      lengths.push_back(12);
-      lengths.push_back(16);
-      lengths.push_back(20);
+        sweep.push_back(n);
+      sweep.push_back(12);
+      sweep.push_back(16);
+      sweep.push_back(20);
       for (int n = 24; n <= 120; n += 8)
-        lengths.push_back(n);
-      lengths.push_back(127);
+        sweep.push_back(n);
+      sweep.push_back(127);
+      late_lengths = '{1, 2, 7, 8, 9};
+      foreach (sweep[i]) begin
+        lengths.push_back(sweep[i]);
+        after_cell.push_back(0);
+        first_cycle.push_back(0);
+      end
+      foreach (late_lengths[i]) begin
+        lengths.push_back(late_lengths[i]);
+        after_cell.push_back(0);
+        first_cycle.push_back(1);
+      end
+      foreach (sweep[i]) begin
+        lengths.push_back(sweep[i]);
+        after_cell.push_back(1);
+        first_cycle.push_back(0);
+      end
 
       // the highest beam of each channel is held
       for (int c = 0; c < 4; c++) begin
@@ -1246,68 +1270,85 @@
       end
       uplink_frames(RING_READ, UPLINK_PARTIAL, previous);
 
-      for (int after_cell = 0; after_cell < 2; after_cell++) begin
-        if (after_cell)
-          before_cut = "straight after a whole cell";
-        else
-          before_cut = "with the uplink idle before it";
-        for (int g = 0; g < lengths.size(); g += 4) begin
-          int cut[4];
-          int longest;
-          realtime limit;
+      for (int g = 0; g < lengths.size(); g += 4) begin
+        int cut[4];
+        int span[4];
+        int last_edge;
+        bit late_cut;
+        real fall;
+        realtime limit;
 
-          longest = 0;
-          for (int u = 0; u < 4; u++) begin
-            cut[u] = (g + u < lengths.size()) ? lengths[g + u] : 0;
-            if (cut[u] > longest)
-              longest = cut[u];
+        // cuts end on one edge, late ones on the next
+        last_edge = 0;
+        late_cut = 0;
+        for (int u = 0; u < 4; u++) begin
+          cut[u] = (g + u < lengths.size()) ? lengths[g + u] : 0;
+          if (cut[u] > 0) begin
+            span[u] = cut[u] + (after_cell[g + u] ? 128 : 0);
+            if (span[u] - first_cycle[g + u] > last_edge)
+              last_edge = span[u] - first_cycle[g + u];
+            if (first_cycle[g + u])
+              late_cut = 1;
           end
-          for (int u = 0; u < 4; u++)
-            if (cut[u] > 0) begin
-              if (after_cell) begin
-                void'(send_cell(u, unicast_entry(held[u]), 0, longest - cut[u]));
-                whole[u]++;
-                send_cut(u, unicast_entry(u), cut[u]);
-              end else
-                send_cut(u, unicast_entry(u), cut[u], 1, 0, longest - cut[u]);
-            end
+        end
+        for (int u = 0; u < 4; u++)
+          if (cut[u] > 0) begin
+            int gap;
+            gap = last_edge + first_cycle[g + u] - span[u];
+            if (after_cell[g + u]) begin
+              void'(send_cell(u, unicast_entry(held[u]), 0, gap));
+              whole[u]++;
+              send_cut(u, unicast_entry(u), cut[u]);
+            end else
+              send_cut(u, unicast_entry(u), cut[u], 1, 0, gap);
+          end
 
-          // the last nibbles are taken on one edge
-          do
-            @(posedge link_clk);
-          while (!uplinks_idle());
+        // reset after the edge that sampled the last nibble
+        do
           @(posedge link_clk);
-          #(2.0 + rng.below(6000) / 1000.0);
-          quiet_link_reset_assert();
-          #620.0;
-          quiet_link_reset_release();
+        while (!uplinks_idle());
+        if (!late_cut)
+          @(posedge link_clk);
+        fall = 1.0 + rng.below(8000) / 1000.0;
+        #(fall);
+        quiet_link_reset_assert();
+        #620.0;
+        quiet_link_reset_release();
 
-          limit = $realtime + 5000.0;
-          while (!(ready_seen[0] && ready_seen[1] && ready_seen[2] && ready_seen[3]) && $realtime < limit)
-            @(negedge link_clk);
-          check($realtime < limit, "uplinks not ready 5 us after a link reset");
-          for (int u = 0; u < 4; u++) begin
-            void'(send_cell(u, unicast_entry(u)));
-            whole[u]++;
-          end
-          wait_sent(20);
+        limit = $realtime + 5000.0;
+        while (!(ready_seen[0] && ready_seen[1] && ready_seen[2] && ready_seen[3]) && $realtime < limit)
+          @(negedge link_clk);
+        check($realtime < limit, "uplinks not ready 5 us after a link reset");
+        for (int u = 0; u < 4; u++) begin
+          void'(send_cell(u, unicast_entry(u)));
+          whole[u]++;
+        end
+        wait_sent(20);
 
-          // the counts before this reset come back now, and this reset's with the next frames
-          uplink_frames(RING_READ, UPLINK_PARTIAL, counts);
-          limit = $realtime + 20000.0;
-          while (model.pending_served() > 0 && $realtime < limit)
-            #200.0;
-          check($realtime < limit, $sformatf("%0d copies of the whole cells after a link reset still missing after 20 us",
-                                             model.pending_served()));
-          for (int u = 0; u < 4; u++) begin
-            if (g > 0 || after_cell)
-              check(delta(counts[u], previous[u]) == rise[u],
-                    $sformatf("uplink %0d partial counter rose by %0d for %s, expected %0d", u, delta(counts[u], previous[u]),
-                              cases[u], rise[u]));
-            previous[u] = counts[u];
-            rise[u] = cut[u] > 0 ? 1 : 0;
-            cases[u] = $sformatf("a cell cut by link_rst_n after %0d of 128 nibbles %s", cut[u], before_cut);
+        // the counts before this reset come back now, and this reset's with the next frames
+        uplink_frames(RING_READ, UPLINK_PARTIAL, counts);
+        limit = $realtime + 20000.0;
+        while (model.pending_served() > 0 && $realtime < limit)
+          #200.0;
+        check($realtime < limit, $sformatf("%0d copies of the whole cells after a link reset still missing after 20 us",
+                                           model.pending_served()));
+        for (int u = 0; u < 4; u++) begin
+          if (g > 0)
+            check(delta(counts[u], previous[u]) == rise[u],
+                  $sformatf("uplink %0d partial counter rose by %0d for %s, expected %0d", u, delta(counts[u], previous[u]),
+                            cases[u], rise[u]));
+          previous[u] = counts[u];
+          rise[u] = cut[u] > 0 ? 1 : 0;
+          if (cut[u] == 0) begin
+            cases[u] = "a link reset with no cell cut";
+            continue;
           end
+          if (after_cell[g + u])
+            cases[u] = $sformatf("a cell cut by link_rst_n after %0d of 128 nibbles straight after a whole cell", cut[u]);
+          else
+            cases[u] = $sformatf("a cell cut by link_rst_n after %0d of 128 nibbles with the uplink idle before it", cut[u]);
+          if (first_cycle[g + u])
+            cases[u] = {cases[u], $sformatf(", link_rst_n falling %0.3f ns after the edge that sampled its last nibble", fall)};
         end
       end
 
@@ -1327,7 +1368,8 @@
       write_default_maps();
       wait_delivered(100, "whole cells ahead of the cuts");
       model.settle_maps();
-      note($sformatf("cells cut by link resets: %0d lengths from 1 to 127 nibbles, after idle and after a whole cell", lengths.size()));
+      note($sformatf("cells cut by link resets: %0d cuts of 1 to 127 nibbles in %0d resets, %0d of them with link_rst_n in the first link cycle after the last nibble",
+                     lengths.size(), (lengths.size() + 3) / 4, late_lengths.size()));
     endtask
 
     // link reset alone, in mid-traffic with cells queued
