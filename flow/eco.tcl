@@ -92,6 +92,45 @@ if {$mode in {shift capture}} {
     global_connect
 } else {
     repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+
+    # Macro inputs reached over a macro
+    # Many bank inputs are driven from beyond the next row of macros, by a wire over it, and repair_design keeps its
+    # buffers on the driver's side, so that wire sets the pin's edge. One such address pin ended 0.13 ns over its slew
+    # limit in sign-off, after this stage had moved its last buffer. Every such pin gets a buffer of its own in the
+    # channel that it faces, just outside the halo.
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set pin_buffers 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver $other
+                }
+            }
+            if {$driver eq ""} continue
+            lassign [$iterm getAvgXY] found x y
+            lassign [$driver getAvgXY] found driver_x driver_y
+            if {abs($driver_y - $y) <= $eco_macro_pin_reach * $units} continue
+            if {abs($y - [$box yMin]) < abs($y - [$box yMax])} {
+                set y_outside [expr {double([$box yMin]) / $units - $macro_halo - 2.0}]
+            } else {
+                set y_outside [expr {double([$box yMax]) / $units + $macro_halo + 2.0}]
+            }
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            insert_buffer -buffer_cell $eco_macro_pin_buffer -load_pins $pin \
+                -location [list [expr {double($x) / $units}] $y_outside] \
+                -buffer_name eco_macro_pin -net_name eco_macro_pin_net
+            incr pin_buffers
+        }
+    }
+    puts "macro pins buffered: $pin_buffers"
+
     repair_timing -setup -setup_margin $eco_setup_margin
 }
 detailed_placement

@@ -165,3 +165,7 @@ set eco_hold_margin 0.05
 set eco_clock_slew 0.14
 # The kit's fanout limit, which binds the tree too
 set eco_clock_fanout 8
+# Macro inputs whose driver stands farther than this from the pin across the rows, in microns, are reached over a
+# macro and get a buffer beside the pin (the channels between bank rows are 134 um)
+set eco_macro_pin_reach 150.0
+set eco_macro_pin_buffer sg13g2_buf_4
