@@ -84,7 +84,7 @@ Runs
      - Node 12 injection with the scrubber off. One bit in a table entry: 5 cells delivered, corrected counter exactly 5, the entry reads back corrected with bit 30. Two bits: 4 cells dropped and counted as uncorrectable, bit 31 on read-back, and cells flow after a rewrite. One bit in descriptor memory 0 and in the reference counts with the scrubber on: cells delivered, corrected counter moves. Two bits in each descriptor memory and in the reference counts in mid-traffic: queue memory restart (status bit 2, enables cleared, beam maps kept, initialization again), no copy on a wrong beam, no cell before the uplinks are enabled again, then traffic flows. For the reference counts every uplink sends one-cell frames at line rate to its own beam and channel, with limits of 1023, so every channel is inside a cell when the restart comes, and every cell that has started must still leave whole. Then single errors in 16 idle entries, scrubbed at interval 1 while all four uplinks send cells cut after their first word (a lookup about every other cycle): the corrected counter moves by exactly 16, every entry reads back as written without bit 30, and every cut cell is counted as partial. Sixteen ring reads of entries that none of these cells uses are taken between their lookups, and each must return its own entry. One entry is given a single error twice at interval 32: the two corrections are one pass of 512 steps apart (136.5 us, within 6 us). Last, every node 12 register is read back after a write to each of them in turn: only the register written changes, and the four uncorrectable counters, each holding a count, still hold them until their own write.
      - S3
    * - test=reset_link seed=7
-     - Six link resets of 640 ns with every channel held and cells queued: one with uplink 0 one word short of a full cell, one just before a core_clk edge, others at random phases. Ready must fall within 30 ns and no downlink nibble may appear during the reset. Queued cells must all leave afterwards (at most 3 a channel may be lost in the downlink buffers), partial counts only cut cells, and status bit 3 is set by the resets and clears. It is cleared before them by a write that stays the access held in node 0 until the status is read again. Then nine pairs of link resets: the first empties the channel FIFOs with cells queued, and the second comes 19 to 27 core cycles after the first ends, so it cuts the first burst of every channel after 0 to 8 words. Each channel must then send three cells or more, and over the nine pairs a cell starts on every word of each channel FIFO. Then 14 link resets that each cut one cell on every uplink, 55 cuts in all: 1 to 8, 12, 16, 20, 24 to 120 in steps of 8, and 127 nibbles, first after idle and then straight after a whole cell at line rate, and between the two sweeps late cuts of 1, 2, 7, 8 and 9 nibbles after idle. The cuts of a reset end on one link edge and the reset falls 1 to 9 ns into the second link cycle after it. A late cut ends one edge later, so the reset falls in the first link cycle after the edge that sampled its last nibble, before the receiver has had another edge. A late cut of one nibble is then no more than its sof in the capture register. After ready rises every uplink sends a whole cell, which must arrive, and each partial counter must have risen by exactly one for its cut. The whole cells ahead of the cuts go to beams that no channel serves until the end, so none of them sits in a downlink buffer at a reset, and all must then arrive, with the cells counter exact. Last, in test mode with all three clock pins driven by one 40 ns clock, a copy for each channel is held behind dlN_hold, core_rst_n and link_rst_n fall together and rise in the same instant, and no nibble may leave afterwards, because every FIFO clear then follows the pads. Then a read of node 4 meets core_rst_n alone, which in test mode leaves its handshake open until the reset ends, so the next frame finds node 4 busy and its reply must carry data 0. The read must then end with status 01 and the cleared counter.
+     - Six link resets of 640 ns with every channel held and cells queued: one with uplink 0 one word short of a full cell, one just before a core_clk edge, others at random phases. Ready must fall within 30 ns and no downlink nibble may appear during the reset. Queued cells must all leave afterwards (at most 3 a channel may be lost in the downlink buffers), partial counts only cut cells, and status bit 3 is set by the resets and clears. It is cleared before them by a write that stays the access held in node 0 until the status is read again. Then nine pairs of link resets: the first empties the channel FIFOs with cells queued, and the second comes 19 to 27 core cycles after the first ends, so it cuts the first burst of every channel after 0 to 8 words. Each channel must then send three cells or more, and over the nine pairs a cell starts on every word of each channel FIFO. Then 18 link resets that each cut one cell on every uplink, 70 cuts in all. The first five make the late cuts after idle, each with one length (1, 2, 7, 8 and 9 nibbles) cut on all four uplinks, since a fault may sit in one receiver alone. The sweep follows, with cuts of 1 to 8, 12, 16, 20, 24 to 120 in steps of 8, and 127 nibbles, first after idle and then straight after a whole cell at line rate. The cuts of a reset end on one link edge and the reset falls 1 to 9 ns into the second link cycle after it. A late cut ends one edge later, so the reset falls in the first link cycle after the edge that sampled its last nibble, before the receiver has had another edge. A late cut of one nibble is then no more than its sof in the capture register. After ready rises every uplink sends a whole cell, which must arrive, and each partial counter must have risen by exactly one for its cut. The counters are read while those whole cells are sent, to save ring time. The whole cells ahead of the cuts go to beams that no channel serves until the end, so none of them sits in a downlink buffer at a reset, and all must then arrive, with the cells counter exact. Last, in test mode with all three clock pins driven by one 40 ns clock, a copy for each channel is held behind dlN_hold, core_rst_n and link_rst_n fall together and rise in the same instant, and no nibble may leave afterwards, because every FIFO clear then follows the pads. Then a read of node 4 meets core_rst_n alone, which in test mode leaves its handshake open until the reset ends, so the next frame finds node 4 busy and its reply must carry data 0. The read must then end with status 01 and the cleared counter.
      - R2, S2
    * - test=reset_core seed=8 and seed=12
      - Core resets of 640 ns in mid-traffic at random phases, one with the assembler one word short. A table write in the first ring cycle after the reset ends must return status 11 and leave the entry empty, and work after initialization. An identity read in the first ring cycle after a reset must succeed. Registers read their reset values, no cell leaves until the table is written and the uplinks enabled. Ten core resets swept across the cycles of a ring read and a ring write: the read returns the identity or status 11, the write is done whole or not at all and touches no other register.
@@ -189,11 +189,15 @@ Three runs fail on this RTL, each on a rule of the Cell switch interface, and th
 
 With seeds 21 and 22 the same three runs fail in the same way, and every other run passes. With the clock phases and reset points of those seeds the partial counter also stays put for a cell of 8 nibbles after idle, and with seed 22 for one of 16 nibbles straight after a whole cell. The twelve runs give the same verdicts and lines in the project's simulator. An earlier state of the RTL also set status bit 3 after a core reset alone, which test=reset_core caught. Before the RTL was ready the bench was brought up against a behavioural model of the pins kept outside the repository, with ten seeded faults (label and beam rewrite, hold delay, order, ready threshold, partial, skip and ECC counters, the table access before initialization, the end of BIST), each of which failed its run.
 
-The late cuts of test=reset_link were run on the RTL of commit 12a365e in the sign-off's bench check. All twelve runs pass, and test=reset_link also passes with seeds 21 to 36. The late cuts take uplinks that the sweep left free, so test=reset_link still makes 14 link resets and 586 checks, and at seed 7 it ends 0.56 us earlier than without them (1328.8 us against 1329.4 us). On a copy of that RTL in which the uplink receiver takes its record of a cut cell in every link cycle except the first of a stop (the condition of ``cut_candidate`` inverted), test=reset_link fails at seeds 7 and 21 to 24 with only the late cut of one nibble, at seed 7 with this line:
+The first late cuts took only the uplinks that the sweep left free, so each late length was cut on one uplink, the late cut of one nibble on uplink 1 alone. The sign-off's mutant check plants a mutant in one instance at a time, and the condition of ``cut_candidate`` inverted in uplink 0's receiver alone survived it. Each late length now has a reset of its own that cuts it on all four uplinks, so test=reset_link makes 18 link resets in place of 14, with 626 checks in place of 586.
 
-``uplink 1 partial counter rose by 0 for a cell cut by link_rst_n after 1 of 128 nibbles with the uplink idle before it, link_rst_n falling 6.235 ns after the edge that sampled its last nibble, expected 1``
+This bench was run on the RTL of commit e0810fd in the sign-off's bench check. All twelve runs pass, and test=reset_link also passes with seeds 21 to 36. At seed 7 test=reset_link ends at 1348.1 us against 1328.8 us before, so the late cuts on every uplink add 19.3 us, and the other eleven runs end at the same time as before. Most of a reset's time is the ring time of the four partial counter reads (8.8 us). The four added resets alone would add 42.6 us, and sending each reset's whole cells while its counters are read, in place of before the reads, saves 23.3 us. A read reaches its uplink's node no sooner than one ring frame (2.08 us) after it is sent. In a copy of the bench that printed the counter enables and the node accesses, at seed 7, every cut was counted within 0.1 us of link_rst_n rising and every whole cell within 1.8 us, and the first read was served 2.17 us or more after it.
 
-The bench without the late cuts passes all twelve runs on that copy. In the project's simulator test=reset_link at seed 7 gives the same verdict on both RTLs, and the same line on the copy.
+On a copy of this RTL in which only uplink 0's receiver takes its record of a cut cell in every link cycle except the first of a stop (the condition of ``cut_candidate`` inverted in gen_uplink[0] alone), test=reset_link fails at seeds 7 and 21 to 36, each time with only the late cut of one nibble on uplink 0, at seed 7 with this line:
+
+``uplink 0 partial counter rose by 0 for a cell cut by link_rst_n after 1 of 128 nibbles with the uplink idle before it, link_rst_n falling 4.282 ns after the edge that sampled its last nibble, expected 1``
+
+The bench with the late cuts on the free uplinks only passes test=reset_link at seed 7 on that copy. In the project's simulator test=reset_link at seed 7 gives the same verdict on both RTLs, and the same line on the copy. The sign-off's mutant check was not run again with this bench.
 
 The sign-off's coverage check over the twelve runs gave 98.5% of the RTL's lines and 97.8% of its branches with the bench before the three checks, which was not run again. The points left are mostly BIST compare failures (the macro models cannot be made to fail from the pins) and a few collisions of the scrubber with functional writes.
 
@@ -263,6 +267,6 @@ Not covered
 
 Gate-level runs were not made here. Scan, the scan clock and capture timing are not a bench matter. The decoder ignoring ready is tried only with a full buffer and with the descriptors short, and an overflow of the uplink FIFO itself is never reached. A link reset is swept over the cycles of a channel's burst into its FIFO (nine offsets), but not over every cycle of an uplink's transfer, only over six phases a run, and the ring resets over ten. NUM_BEAMS other than the default is read from the identity register and used, but only the default 12 was run. test_mode is set only in the last part of test=reset_link. The share of the copies that each channel takes of a beam that several channels serve is not checked, because the Cell switch interface asks only that each copy leaves on exactly one of them. The core clock is slowed to half its rate in test=reset_ring only. At 40 MHz an uplink at line rate already loses cells, which the interface does not cover, so the run stays at 60 MHz.
 
-The partial count at a link reset is swept over 25 of the 127 cell lengths (1 to 8, 12, 16, 20, then every eighth length up to 120, and 127), because every length, after idle and after a whole cell, would take about 0.8 ms of simulated time in place of 0.23 ms. The reset falls at a random point of the second link cycle after the last nibble, or of the first for the five late cuts, not at every phase of the uplink's word. Late cuts are made after idle only. Straight after a whole cell, the interface lets that cell be dropped and counted as partial too when its last nibble was sampled less than 3 link_clk cycles before link_rst_n fell (Reset behaviour). With a late cut of one nibble the reset falls 11 to 19 ns after that cell's last nibble. A trial of this case at seed 24 had the whole cell dropped at 14.4 ns, and the partial counter rose by two. After the sweep's cut of one nibble the reset falls 21 to 29 ns after the whole cell, which is also inside the 3 cycles. The bench still expects that cell to arrive and the counter to rise by one, which the present RTL meets with seeds 7 and 21 to 36, although the interface does not require it. A queue memory restart is made with every channel inside a cell only for the reference count memory, and the descriptor memories are restarted under mixed traffic.
+The partial count at a link reset is swept over 25 of the 127 cell lengths (1 to 8, 12, 16, 20, then every eighth length up to 120, and 127), because every length, after idle and after a whole cell, would take about 0.8 ms of simulated time in place of 0.23 ms. The reset falls at a random point of the second link cycle after the last nibble, or of the first for the late cuts, not at every phase of the uplink's word. Late cuts are made after idle only. Straight after a whole cell, the interface lets that cell be dropped and counted as partial too when its last nibble was sampled less than 3 link_clk cycles before link_rst_n fell (Reset behaviour). With a late cut of one nibble the reset falls 11 to 19 ns after that cell's last nibble. A trial of this case at seed 24 had the whole cell dropped at 14.4 ns, and the partial counter rose by two. After the sweep's cut of one nibble the reset falls 21 to 29 ns after the whole cell, which is also inside the 3 cycles. The bench still expects that cell to arrive and the counter to rise by one, which the present RTL meets with seeds 7 and 21 to 36, although the interface does not require it. A queue memory restart is made with every channel inside a cell only for the reference count memory, and the descriptor memories are restarted under mixed traffic.
 
 The Cell switch interface does not give the order of the initialization walk, so the table entry that takes an injection armed across BIST is taken from Lookup and assembly, section Init walk (word 0 first). Nor does it say that the scrubber reads the queue memories, or when a queue memory word is read at all. The bench therefore finds a single error in a queue memory with the scrubber at interval 1, as test=ecc already does, and one queue memory is armed in each run (descriptor memory 0 at seed 10, the reference counts at seed 21, descriptor memory 1 at seed 22).

@@ -1211,9 +1211,10 @@
     // their last nibble. A late cut ends one edge later, so the reset falls before the receiver has had
     // another edge to frame its last nibble, and a cut of one nibble is then only its sof in the capture
     // register. Late cuts are made after idle only, since a whole cell sampled less than 3 link cycles
-    // before the reset may be dropped with the cut. The whole cells ahead of the cuts go to beams that no
-    // channel serves, so none of them sits in a downlink buffer at the reset, and every one must arrive
-    // once the beams are mapped again.
+    // before the reset may be dropped with the cut. A fault can sit in one receiver alone, so each late
+    // length has a reset of its own that cuts it on all four uplinks. The whole cells ahead of the cuts go
+    // to beams that no channel serves, so none of them sits in a downlink buffer at the reset, and every
+    // one must arrive once the beams are mapped again.
     task automatic cuts_at_link_reset();
       int sweep[$];
       int late_lengths[$];
@@ -1229,7 +1230,7 @@
       bit [31:0] maps[4];
       counter_snapshot start_counts;
 
-      // cases: the sweep and the late cuts after idle, then the sweep after a whole cell
+      // cases: the late cuts, the sweep after idle, then the sweep after a whole cell
       for (int n = 1; n <= 8; n++)
         sweep.push_back(n);
       sweep.push_back(12);
@@ -1239,15 +1240,16 @@
         sweep.push_back(n);
       sweep.push_back(127);
       late_lengths = '{1, 2, 7, 8, 9};
+      foreach (late_lengths[i])
+        repeat (4) begin
+          lengths.push_back(late_lengths[i]);
+          after_cell.push_back(0);
+          first_cycle.push_back(1);
+        end
       foreach (sweep[i]) begin
         lengths.push_back(sweep[i]);
         after_cell.push_back(0);
         first_cycle.push_back(0);
-      end
-      foreach (late_lengths[i]) begin
-        lengths.push_back(late_lengths[i]);
-        after_cell.push_back(0);
-        first_cycle.push_back(1);
       end
       foreach (sweep[i]) begin
         lengths.push_back(sweep[i]);
@@ -1323,10 +1325,12 @@
           void'(send_cell(u, unicast_entry(u)));
           whole[u]++;
         end
-        wait_sent(20);
 
-        // the counts before this reset come back now, and this reset's with the next frames
+        // The counts before this reset come back now, and this reset's with the next frames. The whole cells
+        // are sent under the frames to save ring time. Each read takes a whole frame to reach its node, by
+        // which time the cut has been counted and the whole cell has left the receiver.
         uplink_frames(RING_READ, UPLINK_PARTIAL, counts);
+        wait_sent(20);
         limit = $realtime + 20000.0;
         while (model.pending_served() > 0 && $realtime < limit)
           #200.0;
@@ -1369,7 +1373,7 @@
       wait_delivered(100, "whole cells ahead of the cuts");
       model.settle_maps();
       note($sformatf("cells cut by link resets: %0d cuts of 1 to 127 nibbles in %0d resets, %0d of them with link_rst_n in the first link cycle after the last nibble",
-                     lengths.size(), (lengths.size() + 3) / 4, late_lengths.size()));
+                     lengths.size(), (lengths.size() + 3) / 4, 4 * late_lengths.size()));
     endtask
 
     // link reset alone, in mid-traffic with cells queued
