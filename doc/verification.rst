@@ -109,7 +109,7 @@ In test=workload the bench records the time of the first nibble of every cell on
 Results
 -------
 
-These are the runs made in Verilator by the sign-off's bench check against the RTL of commit b192bf2 (NUM_BEAMS 12), with the kit's SRAM, pad and cell models, four runs at a time. The run times were taken on a machine busy with other jobs (load average about 9.5 on 15 cores).
+These are the runs made in Verilator by the sign-off's bench check against the RTL of commit ce7b7ac (NUM_BEAMS 12), with the kit's SRAM, pad and cell models, at commit 0d4a58a of the bench, four runs at a time. The machine was busy with the sign-off runs of the layout, so the run times say more about the load than about the bench.
 
 .. list-table::
    :header-rows: 1
@@ -117,59 +117,59 @@ These are the runs made in Verilator by the sign-off's bench check against the R
    * - Run
      - Result
      - Simulated
-     - Run time
+     - Checks
    * - test=workload seed=1
      - pass, FIGURE cell_interval_cycles 154 (153.61 on every uplink and channel)
      - 331 us
-     - 3.2 s
+     - 130
    * - test=multicast seed=2
      - pass
      - 425 us
-     - 4.2 s
+     - 146
    * - test=oversub seed=3
      - pass
      - 499 us
-     - 4.4 s
+     - 216
    * - test=backpressure seed=4
      - pass, ready fell with cell 493 of 504 and with descriptor 913 of 1008, beam 0 held 301 copies with the buffer full, 9 cells dropped as pool past ready
      - 1482 us
-     - 14.2 s
+     - 704
    * - test=malformed seed=5
      - pass
      - 775 us
-     - 5.7 s
+     - 415
    * - test=ecc seed=6
-     - fail, dl1 and dl2 cut at the restart of the reference count memory (below), 16 single errors scrubbed under lookups in 41.8 us, one entry scrubbed again after 134.6 us (136.5 us expected)
-     - 2133 us
-     - 21.3 s
+     - pass, no channel cut at the restart of the reference count memory, 16 single errors scrubbed under lookups in 41.8 us, one entry scrubbed again after 134.6 us (136.5 us expected)
+     - 2132 us
+     - 1052
    * - test=reset_link seed=7
-     - fail, 16 cut cells not counted as partial (below), one busy reply of node 4 across the core reset in test mode (586 checks)
-     - 1329 us
-     - 11.2 s
+     - pass, 70 cut cells each counted once as partial, one busy reply of node 4 across the core reset in test mode
+     - 1348 us
+     - 626
    * - test=reset_core seed=8
      - pass (5 of the 10 cut accesses ended well, 5 failed)
      - 887 us
-     - 6.0 s
+     - 391
    * - test=reset_ring seed=9
      - pass (2 of the 5 cut table writes done)
      - 1110 us
-     - 10.3 s
+     - 573
    * - test=bist seed=10
-     - fail, injections taken by the end of BIST (below), BIST takes 95.4 us in idle and 92.8 us in mid-traffic
-     - 945 us
-     - 9.2 s
+     - pass, both injections taken by the walk's first write after BIST, BIST takes 95.4 us in idle and 92.8 us in mid-traffic
+     - 848 us
+     - 396
    * - test=broadcast seed=11
      - pass
      - 580 us
-     - 6.1 s
+     - 235
    * - test=reset_core seed=12
      - pass
      - 880 us
-     - 8.4 s
+     - 391
 
-The twelve runs took 103 s together. The bench before the checks of the restart cut, the partial count at a link reset and the injection across BIST took 117 s right after them under the same load, and 88 s half an hour earlier with less load, so the load decides the run time far more than the bench. Those checks add 385 us of simulated time, to 11.4 ms for the twelve runs: 233 us in test=reset_link, 148 us in test=bist and 4 us in test=ecc. Of the time in test=bist, 100 us is the failing scrub wait, which runs to its limit and which a passing run does not wait out.
+The twelve runs took 122 s together beside the layout's sign-off runs, and 29.6 s on a quiet machine before the checks below were added. Seeds 21 to 36 of test=reset_link also pass.
 
-Three runs fail on this RTL, each on a rule of the Cell switch interface, and they stay in as misses until the RTL keeps those rules. Every line that they report is one of these.
+The checks of the restart cut, the partial count at a link reset and the injection across BIST were written against the RTL of commit b192bf2, on which three runs failed. The RTL was then mended (commit ce7b7ac), and these are the lines that the runs gave before it:
 
 .. list-table::
    :header-rows: 1
@@ -187,24 +187,18 @@ Three runs fail on this RTL, each on a rule of the Cell switch interface, and th
      - The next write to the armed memory stores the flipped word, and bit 31 then clears (Register map, node 12).
      - ``corrected counter of memory 1 moved by 0 in a scrub pass after memory BIST with bit 29 armed, expected 1``, ``table entry 0 reads 00000000 after memory BIST with bit 20 of the table armed, expected 40000000``, ``table corrected counter moved by 0 for one read of entry 0, expected 1``
 
-With seeds 21 and 22 the same three runs fail in the same way, and every other run passes. With the clock phases and reset points of those seeds the partial counter also stays put for a cell of 8 nibbles after idle, and with seed 22 for one of 16 nibbles straight after a whole cell. The twelve runs give the same verdicts and lines in the project's simulator. An earlier state of the RTL also set status bit 3 after a core reset alone, which test=reset_core caught. Before the RTL was ready the bench was brought up against a behavioural model of the pins kept outside the repository, with ten seeded faults (label and beam rewrite, hold delay, order, ready threshold, partial, skip and ECC counters, the table access before initialization, the end of BIST), each of which failed its run.
+With seeds 21 and 22 the same three runs failed in the same way on that RTL, and the twelve runs gave the same verdicts and lines in the project's simulator. An earlier state of the RTL also set status bit 3 after a core reset alone, which test=reset_core caught. Before the RTL was ready the bench was brought up against a behavioural model of the pins kept outside the repository, with ten seeded faults (label and beam rewrite, hold delay, order, ready threshold, partial, skip and ECC counters, the table access before initialization, the end of BIST), each of which failed its run.
 
-The first late cuts took only the uplinks that the sweep left free, so each late length was cut on one uplink, the late cut of one nibble on uplink 1 alone. The sign-off's mutant check plants a mutant in one instance at a time, and the condition of ``cut_candidate`` inverted in uplink 0's receiver alone survived it. Each late length now has a reset of its own that cuts it on all four uplinks, so test=reset_link makes 18 link resets in place of 14, with 626 checks in place of 586.
-
-This bench was run on the RTL of commit e0810fd in the sign-off's bench check. All twelve runs pass, and test=reset_link also passes with seeds 21 to 36. At seed 7 test=reset_link ends at 1348.1 us against 1328.8 us before, so the late cuts on every uplink add 19.3 us, and the other eleven runs end at the same time as before. Most of a reset's time is the ring time of the four partial counter reads (8.8 us). The four added resets alone would add 42.6 us, and sending each reset's whole cells while its counters are read, in place of before the reads, saves 23.3 us. A read reaches its uplink's node no sooner than one ring frame (2.08 us) after it is sent. In a copy of the bench that printed the counter enables and the node accesses, at seed 7, every cut was counted within 0.1 us of link_rst_n rising and every whole cell within 1.8 us, and the first read was served 2.17 us or more after it.
-
-On a copy of this RTL in which only uplink 0's receiver takes its record of a cut cell in every link cycle except the first of a stop (the condition of ``cut_candidate`` inverted in gen_uplink[0] alone), test=reset_link fails at seeds 7 and 21 to 36, each time with only the late cut of one nibble on uplink 0, at seed 7 with this line:
+The late cuts of test=reset_link, where link_rst_n falls in the first link cycle after the edge that sampled a cell's last nibble, are made on every uplink for cells of 1, 2, 7, 8 and 9 nibbles. On a copy of the RTL in which only uplink 0's receiver takes its record of a cut cell in every link cycle except the first of a stop (the condition of ``cut_candidate`` inverted in gen_uplink[0] alone), test=reset_link fails at seeds 7 and 21 to 36, at seed 7 with this line:
 
 ``uplink 0 partial counter rose by 0 for a cell cut by link_rst_n after 1 of 128 nibbles with the uplink idle before it, link_rst_n falling 4.282 ns after the edge that sampled its last nibble, expected 1``
 
-The bench with the late cuts on the free uplinks only passes test=reset_link at seed 7 on that copy. In the project's simulator test=reset_link at seed 7 gives the same verdict on both RTLs, and the same line on the copy. The sign-off's mutant check was not run again with this bench.
-
-The sign-off's coverage check over the twelve runs gave 98.5% of the RTL's lines and 97.8% of its branches with the bench before the three checks, which was not run again. The points left are mostly BIST compare failures (the macro models cannot be made to fail from the pins) and a few collisions of the scrubber with functional writes.
+The sign-off's coverage check over the twelve runs gives 99.1% of the RTL's lines and 98.5% of its branches. The points left are mostly BIST compare failures (the macro models cannot be made to fail from the pins) and a few collisions of the scrubber with functional writes.
 
 Mutants
 -------
 
-The sign-off's mutant check draws 30 mutants over all modules and 20 in control logic. It needs every run to pass without a mutant, so it was not run with the three failing runs, and the figures below are those of the bench before them. The bench as it was before the checks above caught 21 of 30 and 15 of 20, on the draw of the RTL before its last change. This bench catches 30 of 30 and 18 of 20 on the default draw of the present RTL, and 26 of 30 and 20 of 20 on the draw of seed 3 (bars 26 and 14). A stuck bit in the matcher's choice between two channels for one beam, in the earlier draw only, is still not caught, for the reason given under Not covered. The table lists the mutants that needed the checks above, with the run that catches each, and the reason for each that still survives.
+The sign-off's mutant check draws 30 mutants over all modules and 20 in control logic. This bench catches 30 of 30 and 19 of 20 on the default draw of the present RTL (commit ce7b7ac, bench at commit 0d4a58a), against bars of 26 and 14. With the late cuts on one uplink each, the draw left a second survivor in control logic, the condition on which uplink 0's receiver notes a cut cell inverted, which the late cut of one nibble on every uplink now catches. On the RTL before the clock gates this bench's forerunner caught 26 of 30 and 20 of 20 on the draw of seed 3. A stuck bit in the matcher's choice between two channels for one beam, in that earlier draw only, is still not caught, for the reason given under Not covered. The table lists the mutants that needed the checks above, with the run that catches each, and the reason for each that still survives.
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +246,7 @@ The sign-off's mutant check draws 30 mutants over all modules and 20 in control 
    * - An uplink's captured sof never reset
      - Survives. The captured sof is used only together with the captured valid, which is reset, so no pin sequence can show it.
    * - A start word that meets a partial cell, not counted as partial
-     - Survives. The receiver always puts an abort word between a cut cell and the next start word, and every reset flushes the FIFO, so the assembler never sees a start word on a partial cell.
+     - Survives. The receiver always puts an abort word between a cut cell and the next start word, and at a link reset the assembler discards the words left in the FIFO, so it meets a start word on a partial cell only when a complete cell has kept it from popping for the whole reset, which no run reaches.
    * - Node 9's access done never reset
      - Survives. The ring node uses done only while it serves an access, and it starts to serve in the cycle that loads done again (done is the request of the cycle before), so the value that done keeps over a reset is never used.
    * - An assembler's entry error never reset

@@ -137,6 +137,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - none short of tracks; 1,664 over the adjusted capacity
      - 0 (sign-off routing, run 24); decks not run by sign-off
      - 77,435 instances, 55.5%, die 3,138 um
+   * - Restart, link reset and injection fixes (commits ce7b7ac, e0810fd)
+     - new synthesis to ECO, final database, GDS; sign-off runs 27 and 28 (electrical failed at one macro pin), then
+       the ECO with buffers at macro inputs and runs 29 and 30 (no decks)
+     - +0.658 (sign-off run 29, func and bist at slow)
+     - 0
+     - +0.085 ns at fast (sign-off run 29, shift)
+     - none short of tracks; 2,893 over the adjusted capacity
+     - 0 (sign-off routing, run 29); decks not run by sign-off
+     - 78,574 instances, 55.5%, die 3,142 um
 
 Records
 -------
@@ -154,3 +163,4 @@ Records
 - Remaining checks and decks on the committed layout (2026-12-24-committed-layout.rst)
 - Metal fill for the density windows (2026-12-25-metal-fill-density.rst)
 - Clock gates on the FIFO and buffer storage (2026-12-25-clock-gates.rst)
+- Restart, link reset and injection fixes (2026-12-25-restart-link-reset.rst)
