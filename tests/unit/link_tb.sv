@@ -302,6 +302,20 @@ module link_tb;
         cuts_expected = 0;
     endtask
 
+    // A whole cell whose sof comes in the first cycle in which ul_ready shows high
+    task automatic send_at_ready(input cell_words_t words);
+        @(posedge ul_ready);
+        #1.5;
+        ul_valid = 1'b1;
+        ul_sof = 1'b1;
+        ul_data = words[0][31:28];
+        for (int i = 1; i < 128; i++) begin
+            send_nibble(words[i / 8][31 - 4 * (i % 8) -: 4], 1'b0);
+        end
+        gap_percent = 20;
+        expect_cell(words, 1'b1);
+    endtask
+
     task automatic drain_uplink();
         send_idle(200);
     endtask
@@ -474,16 +488,7 @@ module link_tb;
         send_idle(20);
         uplink_open = 1'b1;
         uplink_accept = 1'b1;
-        @(posedge ul_ready);
-        #1.5;
-        ul_valid = 1'b1;
-        ul_sof = 1'b1;
-        ul_data = cell_c[0][31:28];
-        for (int i = 1; i < 128; i++) begin
-            send_nibble(cell_c[i / 8][31 - 4 * (i % 8) -: 4], 1'b0);
-        end
-        gap_percent = 20;
-        expect_cell(cell_c, 1'b1);
+        send_at_ready(cell_c);
         drain_uplink();
         check_scenario("closed", 0, 0, 1);
     endtask
@@ -508,16 +513,7 @@ module link_tb;
             link_rst_n = 1'b1;
             core_rst_n = 1'b1;
             gap_percent = 0;
-            @(posedge ul_ready);
-            #1.5;
-            ul_valid = 1'b1;
-            ul_sof = 1'b1;
-            ul_data = cell_b[0][31:28];
-            for (int i = 1; i < 128; i++) begin
-                send_nibble(cell_b[i / 8][31 - 4 * (i % 8) -: 4], 1'b0);
-            end
-            gap_percent = 20;
-            expect_cell(cell_b, 1'b1);
+            send_at_ready(cell_b);
             drain_uplink();
             check_scenario($sformatf("reset %s", r == 0 ? "link" : (r == 1 ? "core" : "both")), 0, 0, 0);
         end
@@ -540,16 +536,7 @@ module link_tb;
                 #(640ns);
                 link_rst_n = 1'b1;
                 core_rst_n = 1'b1;
-                @(posedge ul_ready);
-                #1.5;
-                ul_valid = 1'b1;
-                ul_sof = 1'b1;
-                ul_data = cell_b[0][31:28];
-                for (int i = 1; i < 128; i++) begin
-                    send_nibble(cell_b[i / 8][31 - 4 * (i % 8) -: 4], 1'b0);
-                end
-                gap_percent = 20;
-                expect_cell(cell_b, 1'b1);
+                send_at_ready(cell_b);
                 cuts_expected = (r == 0 && cut_points[c] <= 8) ? 1 : 0;
                 drain_uplink();
                 check_scenario($sformatf("%s reset after %0d nibbles", r == 0 ? "link" : "core", cut_points[c]), 0, 0, 0);
