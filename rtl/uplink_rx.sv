@@ -61,16 +61,20 @@ module uplink_rx (
     logic        link_running_seen;
     logic        link_stop;
     logic        link_stop_now;
-    logic        fresh_cell;
-    logic        cut_candidate;
-    logic        cut_pending;
+    logic        core_after_link;
+    logic        cell_begun;
+    logic        cell_next;
+    logic [1:0]  cut_candidate;
+    logic [1:0]  cut_pending;
+    logic [2:0]  cut_sum;
     logic        cut_push;
 
     // Stop of the link side
     // The capture and framing state is not cleared by the link reset itself. On the first edge of a stop by
-    // either reset it is read for a cell whose first word never reached the FIFO, and the framing holds until
+    // either reset it is read for cells whose first word never reached the FIFO, and the framing holds until
     // the synchronized link reset tells a link reset from a core reset on the third edge. Only a link reset
-    // keeps the record.
+    // keeps the records. A core reset that follows before the link side runs again continues the same stop,
+    // so it is seen as the core copy still in reset once the link reset has ended, and it drops them too.
     sync_cell u_link_reset_sync (
         .clk   (link_clk),
         .rst_n (fifo_reset_link_n),
@@ -80,7 +84,8 @@ module uplink_rx (
 
     assign stop_hold = !running && stop_age < 2'd2;
     assign stop_decide = !running && stop_age == 2'd2;
-    assign link_stop_now = link_stop || (stop_decide && !link_running_seen);
+    assign core_after_link = link_stop && core_in_reset_link && link_running_seen;
+    assign link_stop_now = (link_stop && !core_after_link) || (stop_decide && !link_running_seen);
 
     always_ff @(posedge link_clk or negedge fifo_reset_link_n) begin
         if (!fifo_reset_link_n) begin
@@ -164,7 +169,7 @@ module uplink_rx (
 
     // An abort never shares a cycle with a data word, and it goes ahead of every word of the next cell
     assign abort_push = (abort_pending || sof_abort || closed_abort) && room && !word_done && running;
-    assign cut_push = cut_pending && !abort_push && room && !word_done && running;
+    assign cut_push = cut_pending != '0 && !abort_push && room && !word_done && running;
 
     always_ff @(posedge link_clk or negedge fifo_reset_link_n) begin
         if (!fifo_reset_link_n) begin
@@ -212,24 +217,30 @@ module uplink_rx (
         end
     end
 
-    // Cell cut by a link reset
-    // A cell counts as begun once a nibble of it was taken, or sits in the capture register to start it.
-    // Its first word carries the start bit, so once that word is in the FIFO the assembler counts the cell.
-    assign fresh_cell = (in_frame && nibble_count != '0 && nibble_count[6:3] == 4'd0)
-                     || (capture_valid && capture_open && (capture_sof || (in_frame && nibble_count == '0)));
+    // Cells cut by a link reset
+    // A cell counts as begun once a nibble of it was taken, or once a nibble that starts it sits in the capture
+    // register. Its first word carries the start bit, so once that word is in the FIFO the assembler counts the
+    // cell. A sof in the capture register behind 1 to 7 taken nibbles is two such cells, and each gets a record.
+    assign cell_begun = in_frame && nibble_count != '0 && nibble_count[6:3] == 4'd0;
+    assign cell_next = capture_valid && capture_open && (capture_sof || (in_frame && nibble_count == '0));
+
+    // Three records at most: a fourth needs another link reset within the cycles that push the first ones.
+    assign cut_sum = cut_pending + cut_candidate[0] + cut_candidate[1];
 
     always_ff @(posedge link_clk or negedge fifo_reset_link_n) begin
         if (!fifo_reset_link_n) begin
-            cut_candidate <= 1'b0;
-            cut_pending <= 1'b0;
+            cut_candidate <= '0;
+            cut_pending <= '0;
         end else begin
             if (!running && stop_age == 2'd0) begin
-                cut_candidate <= fresh_cell;
+                cut_candidate <= {cell_next, cell_begun};
             end
             if (stop_decide) begin
-                cut_pending <= link_stop_now && (cut_pending || cut_candidate);
+                cut_pending <= !link_stop_now ? 2'd0 : cut_sum[2] ? 2'd3 : cut_sum[1:0];
+            end else if (core_after_link) begin
+                cut_pending <= '0;
             end else if (cut_push) begin
-                cut_pending <= 1'b0;
+                cut_pending <= cut_pending - 2'd1;
             end
         end
     end

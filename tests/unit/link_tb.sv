@@ -495,9 +495,13 @@ module link_tb;
 
     int unsigned cut_points[8] = '{1, 2, 7, 8, 9, 37, 120, 127};
 
+    int unsigned cuts_at_core_reset;
+    int unsigned aborts_at_core_reset;
+
     task automatic uplink_reset_tests();
         cell_words_t cell_a;
         cell_words_t cell_b;
+        cell_words_t cell_c;
 
         // Link reset and core reset in mid-cell, alone and together; a sof in the first ready cycle
         for (int r = 0; r < 3; r++) begin
@@ -540,6 +544,71 @@ module link_tb;
                 cuts_expected = (r == 0 && cut_points[c] <= 8) ? 1 : 0;
                 drain_uplink();
                 check_scenario($sformatf("%s reset after %0d nibbles", r == 0 ? "link" : "core", cut_points[c]), 0, 0, 0);
+            end
+        end
+
+        // A sof just before the link reset ends a cell of n nibbles, all taken: two cells are cut when the first
+        // has no word in the FIFO yet, one when it has
+        foreach (cut_points[c]) begin
+            cell_a = random_cell();
+            cell_b = random_cell();
+            cell_c = random_cell();
+            gap_percent = 0;
+            send_cell(cell_a, 1'b1, cut_points[c]);
+            send_cell(cell_c, 1'b1, 1);
+            @(posedge link_clk);
+            #1.0;
+            link_rst_n = 1'b0;
+            ul_valid = 1'b0;
+            ul_sof = 1'b0;
+            #(640ns);
+            link_rst_n = 1'b1;
+            send_at_ready(cell_b);
+            cuts_expected = cut_points[c] <= 7 ? 2 : 1;
+            drain_uplink();
+            check_scenario($sformatf("sof then link reset after %0d nibbles", cut_points[c]), 0, 0, 0);
+        end
+
+        // A core reset d link cycles after a link reset ends drops the cut record and an overflow abort still
+        // owed, unless the link side had already pushed them before the core reset
+        for (int d = 0; d < 12; d++) begin
+            for (int owed = 0; owed < 2; owed++) begin
+                cell_a = random_cell();
+                cell_b = random_cell();
+                gap_percent = 0;
+                if (owed == 1) begin
+                    assembler_pop = 1'b0;
+                    send_cell(cell_a, 1'b1, 80);
+                end else begin
+                    send_cell(cell_a, 1'b1, 2 + d % 7);
+                end
+                @(posedge link_clk);
+                #1.0;
+                link_rst_n = 1'b0;
+                ul_valid = 1'b0;
+                ul_sof = 1'b0;
+                assembler_pop = 1'b1;
+                #(640ns);
+                link_rst_n = 1'b1;
+                repeat (d) @(posedge link_clk);
+                #3.0;
+                core_rst_n = 1'b0;
+                cuts_at_core_reset = cuts_seen;
+                aborts_at_core_reset = aborts_seen[0];
+                #(640ns);
+                core_rst_n = 1'b1;
+                send_at_ready(cell_b);
+                drain_uplink();
+                if (cuts_seen != cuts_at_core_reset || aborts_seen[0] != aborts_at_core_reset) begin
+                    fail($sformatf("core reset %0d link cycles after a link reset: %0d cut records and %0d aborts came after it",
+                                   d, cuts_seen - cuts_at_core_reset, aborts_seen[0] - aborts_at_core_reset));
+                end
+                if (d < 3 && cuts_at_core_reset + aborts_at_core_reset != 0) begin
+                    fail($sformatf("core reset %0d link cycles after a link reset: a record was pushed before it", d));
+                end
+                cuts_expected = cuts_seen;
+                check_scenario($sformatf("core reset %0d cycles after a link reset%s", d, owed == 1 ? ", abort owed" : ""),
+                               aborts_seen[0], 0, 0);
             end
         end
     endtask
