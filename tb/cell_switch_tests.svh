@@ -1215,12 +1215,18 @@
     // length has a reset of its own that cuts it on all four uplinks. The whole cells ahead of the cuts go
     // to beams that no channel serves, so none of them sits in a downlink buffer at the reset, and every
     // one must arrive once the beams are mapped again.
+    //
+    // The first resets come after a sof that ends a short cell. That sof opens a new frame, and the reset
+    // falls in the next link cycle, so the ended cell and the new one count 2 together. Every uplink gets
+    // two of the lengths from 1 to 7 nibbles.
     task automatic cuts_at_link_reset();
       int sweep[$];
       int late_lengths[$];
+      int sof_lengths[$];
       int lengths[$];
       bit after_cell[$];
       bit first_cycle[$];
+      bit sof_after[$];
       int held[4];
       int whole[4];
       int counts[4];
@@ -1230,7 +1236,7 @@
       bit [31:0] maps[4];
       counter_snapshot start_counts;
 
-      // cases: the late cuts, the sweep after idle, then the sweep after a whole cell
+      // cases: cuts ended by a sof, the late cuts, the sweep after idle, then the sweep after a whole cell
       for (int n = 1; n <= 8; n++)
         sweep.push_back(n);
       sweep.push_back(12);
@@ -1239,22 +1245,32 @@
       for (int n = 24; n <= 120; n += 8)
         sweep.push_back(n);
       sweep.push_back(127);
+      sof_lengths = '{1, 2, 3, 4, 8, 5, 6, 7, 9, 15, 16, 17, 64, 127, 1, 2};
+      foreach (sof_lengths[i]) begin
+        lengths.push_back(sof_lengths[i]);
+        after_cell.push_back(0);
+        first_cycle.push_back(1);
+        sof_after.push_back(1);
+      end
       late_lengths = '{1, 2, 7, 8, 9};
       foreach (late_lengths[i])
         repeat (4) begin
           lengths.push_back(late_lengths[i]);
           after_cell.push_back(0);
           first_cycle.push_back(1);
+          sof_after.push_back(0);
         end
       foreach (sweep[i]) begin
         lengths.push_back(sweep[i]);
         after_cell.push_back(0);
         first_cycle.push_back(0);
+        sof_after.push_back(0);
       end
       foreach (sweep[i]) begin
         lengths.push_back(sweep[i]);
         after_cell.push_back(1);
         first_cycle.push_back(0);
+        sof_after.push_back(0);
       end
 
       // the highest beam of each channel is held
@@ -1286,7 +1302,7 @@
         for (int u = 0; u < 4; u++) begin
           cut[u] = (g + u < lengths.size()) ? lengths[g + u] : 0;
           if (cut[u] > 0) begin
-            span[u] = cut[u] + (after_cell[g + u] ? 128 : 0);
+            span[u] = cut[u] + (after_cell[g + u] ? 128 : 0) + sof_after[g + u];
             if (span[u] - first_cycle[g + u] > last_edge)
               last_edge = span[u] - first_cycle[g + u];
             if (first_cycle[g + u])
@@ -1303,6 +1319,8 @@
               send_cut(u, unicast_entry(u), cut[u]);
             end else
               send_cut(u, unicast_entry(u), cut[u], 1, 0, gap);
+            if (sof_after[g + u])
+              send_cut(u, unicast_entry(u), 1);
           end
 
         // reset after the edge that sampled the last nibble
@@ -1342,12 +1360,14 @@
                   $sformatf("uplink %0d partial counter rose by %0d for %s, expected %0d", u, delta(counts[u], previous[u]),
                             cases[u], rise[u]));
           previous[u] = counts[u];
-          rise[u] = cut[u] > 0 ? 1 : 0;
+          rise[u] = cut[u] > 0 ? 1 + sof_after[g + u] : 0;
           if (cut[u] == 0) begin
             cases[u] = "a link reset with no cell cut";
             continue;
           end
-          if (after_cell[g + u])
+          if (sof_after[g + u])
+            cases[u] = $sformatf("a cell ended by a sof after %0d of 128 nibbles, its new frame cut after the sof alone", cut[u]);
+          else if (after_cell[g + u])
             cases[u] = $sformatf("a cell cut by link_rst_n after %0d of 128 nibbles straight after a whole cell", cut[u]);
           else
             cases[u] = $sformatf("a cell cut by link_rst_n after %0d of 128 nibbles with the uplink idle before it", cut[u]);
@@ -1372,8 +1392,75 @@
       write_default_maps();
       wait_delivered(100, "whole cells ahead of the cuts");
       model.settle_maps();
-      note($sformatf("cells cut by link resets: %0d cuts of 1 to 127 nibbles in %0d resets, %0d of them with link_rst_n in the first link cycle after the last nibble",
-                     lengths.size(), (lengths.size() + 3) / 4, 4 * late_lengths.size()));
+      note($sformatf("cells cut by link resets: %0d cuts of 1 to 127 nibbles in %0d resets, %0d of them with link_rst_n in the first link cycle after the last nibble and %0d of those ended by a new frame's sof",
+                     lengths.size(), (lengths.size() + 3) / 4, 4 * late_lengths.size() + sof_lengths.size(), sof_lengths.size()));
+    endtask
+
+    // A core reset that falls soon after a link reset clears the partial counts of that link reset, also
+    // those that the receivers still owe when it falls. Each pair of resets cuts a cell of 2 to 8 nibbles
+    // on every uplink in the first link cycle after its last nibble, and on half of the uplinks a sof ends
+    // the cell first, so that its abort meets the link reset too. core_rst_n falls d link cycles after
+    // link_rst_n rises. Nothing is sent after the core reset, so every partial counter must read 0.
+    task automatic core_reset_after_cut();
+      int delays[$];
+      int counts[4];
+
+      delays = '{0, 1, 2, 3, 4, 5, 6, 12};
+      foreach (delays[i]) begin
+        int cut[4];
+        bit sof_inside[4];
+        int last_edge;
+        realtime limit;
+        string cases[4];
+
+        // cuts that end on one link edge
+        last_edge = 0;
+        for (int u = 0; u < 4; u++) begin
+          cut[u] = 2 + rng.below(7);
+          sof_inside[u] = (i + u) % 2;
+          if (cut[u] + sof_inside[u] > last_edge)
+            last_edge = cut[u] + sof_inside[u];
+        end
+        for (int u = 0; u < 4; u++) begin
+          send_cut(u, unicast_entry(u), cut[u], 1, 0, last_edge - cut[u] - sof_inside[u]);
+          if (sof_inside[u]) begin
+            send_cut(u, unicast_entry(u), 1);
+            cases[u] = $sformatf("the sof of a new frame that had ended a cell of %0d nibbles", cut[u]);
+          end else
+            cases[u] = $sformatf("a cell of %0d nibbles", cut[u]);
+        end
+        do
+          @(posedge link_clk);
+        while (!uplinks_idle());
+        #(1.0 + rng.below(8000) / 1000.0);
+        quiet_link_reset_assert();
+        #620.0;
+        quiet_link_reset_release();
+
+        // the core reset, d link cycles after the link reset ends
+        #(delays[i] * 10.0);
+        set_core_reset(0);
+        forbid_ready_after(30.0);
+        last_counts = new();
+        last_counts_valid = 1;
+        downlink_quiet = 1;
+        model.flush_all();
+        #640.0;
+        set_core_reset(1);
+
+        // The uplinks are enabled while the control memories are initialized, which saves a ring access, and
+        // the counters are read once every ulN_ready is high, so after initialization and with every uplink open.
+        enable_uplinks(4'hF);
+        limit = $realtime + 20000.0;
+        while (!(ready_seen[0] && ready_seen[1] && ready_seen[2] && ready_seen[3]) && $realtime < limit)
+          @(negedge link_clk);
+        check($realtime < limit, $sformatf("uplinks not ready 20 us after a core reset %0d link cycles after a link reset", delays[i]));
+        uplink_frames(RING_READ, UPLINK_PARTIAL, counts);
+        uplink_frames(RING_NOP, 0, counts);
+        for (int u = 0; u < 4; u++)
+          check(counts[u] == 0, $sformatf("uplink %0d partial counter reads %0d after a core reset %0d link cycles after a link reset, which cut %s, expected 0",
+                                          u, counts[u], delays[i], cases[u]));
+      end
     endtask
 
     // link reset alone, in mid-traffic with cells queued
@@ -1498,6 +1585,7 @@
       model.allow_skips = 0;
       exact_traffic(8, "after the link resets");
       cuts_at_link_reset();
+      core_reset_after_cut();
       test_mode_resets();
     endtask
 
