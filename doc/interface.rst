@@ -413,8 +413,8 @@ Reset behaviour
    * - core_rst_n
      - Clears the queues, the matcher, the cell assemblers, every register of nodes 0 to 12 that is not an open handshake, the uplink enables, the beam map and the limits. Every cell in the switch is lost. ulN_ready falls at once. After the reset, every word of the four control memories is initialized (about 520 core cycles). The table is then empty and the uplinks stay disabled until enabled over the ring.
    * - link_rst_n
-     - Ends the frame of every uplink receiver and clears the downlink serializers. Partial cells are dropped and counted, each once, including a cell of which only the first nibbles were taken. A cell whose last nibble was sampled less than 3 link_clk cycles before link_rst_n fell can still be crossing to the core, and it is then dropped and counted as partial too. Cells in the downlink buffers are lost. Queued cells stay queued, and no channel is served until the reset has ended. ulN_ready falls at once.
+     - Ends the frame of every uplink receiver and clears the downlink serializers. Partial cells are dropped and counted, each once, including a cell of which only the first nibbles were taken. A sof taken just before the reset begins such a cell, so a sof that ends a short cell in the last link cycles before link_rst_n falls counts two partial cells. A cell whose last nibble was sampled less than 3 link_clk cycles before link_rst_n fell can still be crossing to the core, and it is then dropped and counted as partial too. Cells in the downlink buffers are lost. Queued cells stay queued, and no channel is served until the reset has ended. ulN_ready falls at once.
    * - ring_rst_n
      - Clears the ring nodes. A ring access in flight is abandoned on the ring side. Its core side completes or is dropped whole.
 
-An access in the first cycle after a reset ends is handled normally. For an uplink a link reset ends when ulN_ready rises. When several resets are asserted together, the effects add up.
+An access in the first cycle after a reset ends is handled normally. For an uplink a link reset ends when ulN_ready rises. When several resets are asserted together, the effects add up. A core reset also clears the partial counts of a link reset that ended just before it, so no cell cut before a core reset is counted after it.

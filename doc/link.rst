@@ -218,7 +218,9 @@ A cell ends early in three cases. Each sends one abort word {1, 0, word} whose w
 
 An abort word never shares a cycle with a data word. It is written in the cycle of its cause when there is room, else in the first later cycle with room in which no data word completes, and always ahead of every word of the next cell. If the first word of the next cell completes while the abort still waits, that cell is dropped too and the abort carries word[0] as well. The cell assembler treats every abort the same way (the partial cell is dropped and counted as partial).
 
-A link reset does not clear the capture and framing registers at once. They are cleared only while both resets are asserted (fifo_reset_link_n), and otherwise the side stops while core_in_reset_link or link_reset_echo is set. On the first link edge of such a stop the receiver notes whether a cell has begun whose first word is not in the FIFO: 1 to 7 nibbles of it taken, or a nibble in the capture register that would start a cell (a sof, or the first nibble after a whole cell of a frame). The framing registers hold for two more edges, until a sync_cell of link_reset_n tells a link reset from a core reset, and are then cleared. After a link reset the noted cell gets an abort word of its own with word[3] set (a cut record), written ahead of any other word once the side runs again, behind an abort that was still waiting. A core reset drops both, since it clears the counters as well. A cell whose first word did reach the FIFO needs no record, because the assembler counts it.
+A link reset does not clear the capture and framing registers at once. They are cleared only while both resets are asserted (fifo_reset_link_n), and otherwise the side stops while core_in_reset_link or link_reset_echo is set. On the first link edge of such a stop the receiver notes two cells whose first word is not in the FIFO: one of which 1 to 7 nibbles were taken, and one that the nibble in the capture register would start (a sof, or the first nibble after a whole cell of a frame). Both are noted when a sof follows 1 to 7 nibbles, because the sof ends the first cell and begins the second. The framing registers hold for two more edges, until a sync_cell of link_reset_n tells a link reset from a core reset, and are then cleared. After a link reset each noted cell gets an abort word of its own with word[3] set (a cut record), written ahead of any other word once the side runs again, behind an abort that was still waiting. A cell whose first word did reach the FIFO needs no record, because the assembler counts it.
+
+A core reset drops the records and a waiting abort, since it clears the counters as well. That includes a core reset that begins after link_rst_n has risen but before the link side runs again. Such a reset continues the same stop, so no new decision is made, but core_in_reset_link is then still set after the synchronized link_reset_n has been seen high. The two come from sync_cells of the same depth released by the same edge, so after a link reset alone core_in_reset_link clears on the edge at which link_reset_n is first seen high, and both are seen together only when a core reset has come. From that edge the stop counts as a core reset's. For example, a core reset 0 to 3 link cycles after link_rst_n rises leaves every partial counter at 0.
 
 The uplink is open when uplink_open is set in the core (enabled, initialization done, no BIST), the core is out of reset and the link side has left reset. A nibble that arrives while it is closed is discarded, which is what the interface asks for while ulN_ready is low for any reason other than flow control. Flow control alone (uplink_accept low, uplink_open high) never discards a nibble. When uplink_accept and uplink_open change in the same core cycle, their two synchronizers can resolve one link cycle apart, so a nibble sent in the cycle in which ulN_ready turns may fall on either side.
 
@@ -525,6 +527,10 @@ tests/unit/link_tb.sv drives one uplink_rx and one channel_tx behind reset_contr
      - ul_ready low at once with either pad and whenever a pad is low, a cell whose sof comes in the first cycle of ul_ready arrives
    * - link reset and core reset after 1, 2, 7, 8, 9, 37, 120 and 127 nibbles of a cell, the last one in the capture register
      - one cut record after a link reset of up to 8 nibbles, none after 9 or more and none after a core reset, and the next cell arrives
+   * - a sof behind 1, 2, 7, 8, 9, 37, 120 and 127 taken nibbles, then a link reset
+     - two cut records up to 7 nibbles, one from 8 on, and the next cell arrives
+   * - a core reset 0 to 11 link cycles after a link reset has ended, with a cut cell or an overflow abort waiting
+     - no cut record or abort popped after the core reset asserts, none before it up to 2 cycles, and the next cell arrives
    * - 8 cells through the channel
      - no idle nibble between back to back cells, count_cells once per cell after its last word, beam field written
    * - 25 holds at random times, most inside cells

@@ -84,7 +84,7 @@ Runs
      - Node 12 injection with the scrubber off. One bit in a table entry: 5 cells delivered, corrected counter exactly 5, the entry reads back corrected with bit 30. Two bits: 4 cells dropped and counted as uncorrectable, bit 31 on read-back, and cells flow after a rewrite. One bit in descriptor memory 0 and in the reference counts with the scrubber on: cells delivered, corrected counter moves. Two bits in each descriptor memory and in the reference counts in mid-traffic: queue memory restart (status bit 2, enables cleared, beam maps kept, initialization again), no copy on a wrong beam, no cell before the uplinks are enabled again, then traffic flows. For the reference counts every uplink sends one-cell frames at line rate to its own beam and channel, with limits of 1023, so every channel is inside a cell when the restart comes, and every cell that has started must still leave whole. Then single errors in 16 idle entries, scrubbed at interval 1 while all four uplinks send cells cut after their first word (a lookup about every other cycle): the corrected counter moves by exactly 16, every entry reads back as written without bit 30, and every cut cell is counted as partial. Sixteen ring reads of entries that none of these cells uses are taken between their lookups, and each must return its own entry. One entry is given a single error twice at interval 32: the two corrections are one pass of 512 steps apart (136.5 us, within 6 us). Last, every node 12 register is read back after a write to each of them in turn: only the register written changes, and the four uncorrectable counters, each holding a count, still hold them until their own write.
      - S3
    * - test=reset_link seed=7
-     - Six link resets of 640 ns with every channel held and cells queued: one with uplink 0 one word short of a full cell, one just before a core_clk edge, others at random phases. Ready must fall within 30 ns and no downlink nibble may appear during the reset. Queued cells must all leave afterwards (at most 3 a channel may be lost in the downlink buffers), partial counts only cut cells, and status bit 3 is set by the resets and clears. It is cleared before them by a write that stays the access held in node 0 until the status is read again. Then nine pairs of link resets: the first empties the channel FIFOs with cells queued, and the second comes 19 to 27 core cycles after the first ends, so it cuts the first burst of every channel after 0 to 8 words. Each channel must then send three cells or more, and over the nine pairs a cell starts on every word of each channel FIFO. Then 18 link resets that each cut one cell on every uplink, 70 cuts in all. The first five make the late cuts after idle, each with one length (1, 2, 7, 8 and 9 nibbles) cut on all four uplinks, since a fault may sit in one receiver alone. The sweep follows, with cuts of 1 to 8, 12, 16, 20, 24 to 120 in steps of 8, and 127 nibbles, first after idle and then straight after a whole cell at line rate. The cuts of a reset end on one link edge and the reset falls 1 to 9 ns into the second link cycle after it. A late cut ends one edge later, so the reset falls in the first link cycle after the edge that sampled its last nibble, before the receiver has had another edge. A late cut of one nibble is then no more than its sof in the capture register. After ready rises every uplink sends a whole cell, which must arrive, and each partial counter must have risen by exactly one for its cut. The counters are read while those whole cells are sent, to save ring time. The whole cells ahead of the cuts go to beams that no channel serves until the end, so none of them sits in a downlink buffer at a reset, and all must then arrive, with the cells counter exact. Last, in test mode with all three clock pins driven by one 40 ns clock, a copy for each channel is held behind dlN_hold, core_rst_n and link_rst_n fall together and rise in the same instant, and no nibble may leave afterwards, because every FIFO clear then follows the pads. Then a read of node 4 meets core_rst_n alone, which in test mode leaves its handshake open until the reset ends, so the next frame finds node 4 busy and its reply must carry data 0. The read must then end with status 01 and the cleared counter.
+     - Six link resets of 640 ns with every channel held and cells queued: one with uplink 0 one word short of a full cell, one just before a core_clk edge, others at random phases. Ready must fall within 30 ns and no downlink nibble may appear during the reset. Queued cells must all leave afterwards (at most 3 a channel may be lost in the downlink buffers), partial counts only cut cells, and status bit 3 is set by the resets and clears. It is cleared before them by a write that stays the access held in node 0 until the status is read again. Then nine pairs of link resets: the first empties the channel FIFOs with cells queued, and the second comes 19 to 27 core cycles after the first ends, so it cuts the first burst of every channel after 0 to 8 words. Each channel must then send three cells or more, and over the nine pairs a cell starts on every word of each channel FIFO. Then 22 link resets that each cut one cell on every uplink, 86 cuts in all. The first four cut a cell ended by a new frame's sof, with the reset in the next link cycle, so each counter must rise by 2. The next five make the late cuts after idle, each with one length (1, 2, 7, 8 and 9 nibbles) cut on all four uplinks, since a fault may sit in one receiver alone. The sweep follows, with cuts of 1 to 8, 12, 16, 20, 24 to 120 in steps of 8, and 127 nibbles, first after idle and then straight after a whole cell at line rate. The cuts of a reset end on one link edge and the reset falls 1 to 9 ns into the second link cycle after it. A late cut ends one edge later, so the reset falls in the first link cycle after the edge that sampled its last nibble, before the receiver has had another edge. A late cut of one nibble is then no more than its sof in the capture register. After ready rises every uplink sends a whole cell, which must arrive, and each partial counter must have risen by exactly one for its cut, or two for a cut behind a sof. The counters are read while those whole cells are sent, to save ring time. The whole cells ahead of the cuts go to beams that no channel serves until the end, so none of them sits in a downlink buffer at a reset, and all must then arrive, with the cells counter exact. Then eight pairs of a link reset and a core reset 0 to 12 link cycles after it, each pair with a short cell cut on every uplink, half of them behind a sof: after the core reset every partial counter must read 0. Last, in test mode with all three clock pins driven by one 40 ns clock, a copy for each channel is held behind dlN_hold, core_rst_n and link_rst_n fall together and rise in the same instant, and no nibble may leave afterwards, because every FIFO clear then follows the pads. Then a read of node 4 meets core_rst_n alone, which in test mode leaves its handshake open until the reset ends, so the next frame finds node 4 busy and its reply must carry data 0. The read must then end with status 01 and the cleared counter.
      - R2, S2
    * - test=reset_core seed=8 and seed=12
      - Core resets of 640 ns in mid-traffic at random phases, one with the assembler one word short. A table write in the first ring cycle after the reset ends must return status 11 and leave the entry empty, and work after initialization. An identity read in the first ring cycle after a reset must succeed. Registers read their reset values, no cell leaves until the table is written and the uplinks enabled. Ten core resets swept across the cycles of a ring read and a ring write: the read returns the identity or status 11, the write is done whole or not at all and touches no other register.
@@ -192,6 +192,14 @@ With seeds 21 and 22 the same three runs failed in the same way on that RTL, and
 The late cuts of test=reset_link, where link_rst_n falls in the first link cycle after the edge that sampled a cell's last nibble, are made on every uplink for cells of 1, 2, 7, 8 and 9 nibbles. On a copy of the RTL in which only uplink 0's receiver takes its record of a cut cell in every link cycle except the first of a stop (the condition of ``cut_candidate`` inverted in gen_uplink[0] alone), test=reset_link fails at seeds 7 and 21 to 36, at seed 7 with this line:
 
 ``uplink 0 partial counter rose by 0 for a cell cut by link_rst_n after 1 of 128 nibbles with the uplink idle before it, link_rst_n falling 4.282 ns after the edge that sampled its last nibble, expected 1``
+
+Two more checks of test=reset_link were written against the receiver of commit ce7b7ac, which failed them. The first four resets of the cut sweep each end a short cell on every uplink with a new frame's sof, and link_rst_n falls in the next link cycle. Over the four uplinks the ended cells are 1 to 7 nibbles (each length at least once, and every uplink two of them), 8, 9, 15, 16, 17, 64 and 127 nibbles, and each counter must rise by 2. Then eight pairs of resets cut a cell of 2 to 8 nibbles on every uplink, on half of them behind a sof that ended it, and core_rst_n falls 0, 1, 2, 3, 4, 5, 6 and 12 link cycles after link_rst_n rises. After the core reset nothing is sent, and every partial counter must read 0. At seed 7 that receiver gave 21 errors, such as:
+
+``uplink 0 partial counter rose by 1 for a cell ended by a sof after 1 of 128 nibbles, its new frame cut after the sof alone, link_rst_n falling 7.240 ns after the edge that sampled its last nibble, expected 2``
+
+``uplink 1 partial counter reads 1 after a core reset 0 link cycles after a link reset, which cut the sof of a new frame that had ended a cell of 8 nibbles, expected 0``
+
+The first failed for every length from 1 to 7 on all four uplinks and the second at 0 to 2 cycles on every uplink, and at 0 to 3 cycles with seeds 21 to 24. The receiver of commit 55f81e5 passes them, with the other eleven runs.
 
 The sign-off's coverage check over the twelve runs gives 99.1% of the RTL's lines and 98.5% of its branches. The points left are mostly BIST compare failures (the macro models cannot be made to fail from the pins) and a few collisions of the scrubber with functional writes.
 
