@@ -515,7 +515,7 @@ a split leaf moves the arrival at its sinks. Hold in shift is repaired at the fa
 at the fast and then the slow corner, then slew, load and setup in func at the slow corner, since a hold buffer in
 front of a macro input can break its slew limit there. In the func stage every macro input whose driver stands more
 than 150 um from it across the rows, so that its wire runs over a macro, also gets an sg13g2_buf_4 in the channel
-that it faces, just outside the halo. About 130 bank inputs are reached that way, most of them of the upper bank pair
+that it faces, just outside the halo. On the present layout 102 bank inputs are reached that way (129 on the one before), most of them of the upper bank pair
 from the logic north of it, and one of them ended 0.13 ns over its slew limit in sign-off run 27 when the slew repair
 had left its last buffer beyond the macro. Hold in shift is repaired once more at the end, since the func stage's slew
 repair can size up a driver on a scan path (one such buffer broke shift hold by 0.089 ns at fast in sign-off run 16). The capture repair puts about 1,100 buffers and delay cells on

@@ -109,7 +109,7 @@ In test=workload the bench records the time of the first nibble of every cell on
 Results
 -------
 
-These are the runs made in Verilator by the sign-off's bench check against the RTL of commit ce7b7ac (NUM_BEAMS 12), with the kit's SRAM, pad and cell models, at commit 0d4a58a of the bench, four runs at a time. The machine was busy with the sign-off runs of the layout, so the run times say more about the load than about the bench.
+These are the runs made in Verilator by the sign-off's bench check against the RTL of commit 55f81e5 (NUM_BEAMS 12), with the kit's SRAM, pad and cell models, at commit ee7dbd5 of the bench, three runs at a time (sign-off run 31). The machine was busy with the sign-off runs of the layout, so the run times say more about the load than about the bench.
 
 .. list-table::
    :header-rows: 1
@@ -143,9 +143,9 @@ These are the runs made in Verilator by the sign-off's bench check against the R
      - 2132 us
      - 1052
    * - test=reset_link seed=7
-     - pass, 70 cut cells each counted once as partial, one busy reply of node 4 across the core reset in test mode
-     - 1348 us
-     - 626
+     - pass, 86 cut cells each counted once as partial (16 of them behind a sof that ended a cell, counted as two), every partial counter 0 after the eight core resets that follow link resets, one busy reply of node 4 across the core reset in test mode
+     - 1577 us
+     - 786
    * - test=reset_core seed=8
      - pass (5 of the 10 cut accesses ended well, 5 failed)
      - 887 us
@@ -167,7 +167,7 @@ These are the runs made in Verilator by the sign-off's bench check against the R
      - 880 us
      - 391
 
-The twelve runs took 122 s together beside the layout's sign-off runs, and 29.6 s on a quiet machine before the checks below were added. Seeds 21 to 36 of test=reset_link also pass.
+The twelve runs took 82 s together beside the layout's flow and sign-off runs, and 29.6 s on a quiet machine before the checks of the last two RTL changes were added. Seeds 21 to 36 of test=reset_link also pass.
 
 The checks of the restart cut, the partial count at a link reset and the injection across BIST were written against the RTL of commit b192bf2, on which three runs failed. The RTL was then mended (commit ce7b7ac), and these are the lines that the runs gave before it:
 
@@ -206,7 +206,7 @@ The sign-off's coverage check over the twelve runs gives 99.1% of the RTL's line
 Mutants
 -------
 
-The sign-off's mutant check draws 30 mutants over all modules and 20 in control logic. This bench catches 30 of 30 and 19 of 20 on the default draw of the present RTL (commit ce7b7ac, bench at commit 0d4a58a), against bars of 26 and 14. With the late cuts on one uplink each, the draw left a second survivor in control logic, the condition on which uplink 0's receiver notes a cut cell inverted, which the late cut of one nibble on every uplink now catches. On the RTL before the clock gates this bench's forerunner caught 26 of 30 and 20 of 20 on the draw of seed 3. A stuck bit in the matcher's choice between two channels for one beam, in that earlier draw only, is still not caught, for the reason given under Not covered. The table lists the mutants that needed the checks above, with the run that catches each, and the reason for each that still survives.
+The sign-off's mutant check draws 30 mutants over all modules and 20 in control logic. This bench catches 30 of 30 and 19 of 20 on the default draw of the present RTL (commit 55f81e5, bench at commit ee7dbd5, sign-off run 31), against bars of 26 and 14. The survivor is the start word that meets a partial cell, on uplink 3, listed below. With the late cuts on one uplink each, the draw left a second survivor in control logic, the condition on which uplink 0's receiver notes a cut cell inverted, which the late cut of one nibble on every uplink now catches. On the RTL before the clock gates this bench's forerunner caught 26 of 30 and 20 of 20 on the draw of seed 3. A stuck bit in the matcher's choice between two channels for one beam, in that earlier draw only, is still not caught, for the reason given under Not covered. The table lists the mutants that needed the checks above, with the run that catches each, and the reason for each that still survives.
 
 .. list-table::
    :header-rows: 1

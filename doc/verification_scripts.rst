@@ -428,5 +428,13 @@ Results
    * - supply grid on sign-off run 25's ir files at the BIST power (171.7 mW)
      - PASS. At 1.25 times the load VDD drops 6.29 mV (0.58%) and VSS 9.55 mV (0.88%); no supply wire or via over
        70% of its limit
+   * - scan shift and four-state on the final netlist of the present layout (partial count fix)
+     - PASS, chains of 3,993 and 3,994 flops, every bit equal; no control output unknown
+   * - clock tree and scan capture timing on sign-off run 32's parasitics
+     - PASS; core_clk insertion 3.106 ns, skew 0.630 ns, macros 0.94 to 1.01 ns ahead, link_clk insertion 2.022 ns;
+       capture hold +0.091 ns at fast and +0.309 ns at slow
+   * - supply grid on sign-off run 33's ir files at the BIST power (172.0 mW)
+     - PASS. At 1.25 times the load VDD drops 6.12 mV (0.57%) and VSS 11.03 mV (1.02%); no supply wire or via over
+       70% of its limit
 
 The early simulations took under 3 s each. No run used SDF timing or a random start state.

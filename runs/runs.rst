@@ -146,6 +146,23 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - none short of tracks; 2,893 over the adjusted capacity
      - 0 (sign-off routing, run 29); decks not run by sign-off
      - 78,574 instances, 55.5%, die 3,142 um
+   * - Macro input registers held in front of their pins (trial, not kept)
+     - global route
+     - +0.465 at global routing (+1.087 without)
+     - 0
+     - +0.022 ns at slow, estimated wires
+     - none short of tracks; 2,533 over the adjusted capacity on 1,774 edges (1,730 on 973 without)
+     - no detailed route
+     - 8.19 m of global route wire (7.90 m without)
+   * - Partial count at a link reset (commit 55f81e5)
+     - new synthesis to ECO, final database, GDS, hand-off views; sign-off runs 31 (bench, mutants, coverage), 32
+       and 33 (no decks)
+     - +0.069 (sign-off run 32, func and bist at slow)
+     - 0
+     - +0.100 ns at fast (sign-off run 32, func, bist and shift)
+     - none short of tracks; 1,730 over the adjusted capacity on 973 edges
+     - 0 (sign-off routing, run 32); decks not run by sign-off
+     - 77,765 instances, 55.5%, die 3,142 um
 
 Records
 -------
@@ -164,3 +181,4 @@ Records
 - Metal fill for the density windows (2026-12-25-metal-fill-density.rst)
 - Clock gates on the FIFO and buffer storage (2026-12-25-clock-gates.rst)
 - Restart, link reset and injection fixes (2026-12-25-restart-link-reset.rst)
+- Partial count at a link reset (2026-12-26-partial-count.rst)
