@@ -428,6 +428,8 @@ Results
    * - supply grid on sign-off run 25's ir files at the BIST power (171.7 mW)
      - PASS. At 1.25 times the load VDD drops 6.29 mV (0.58%) and VSS 9.55 mV (0.88%); no supply wire or via over
        70% of its limit
+   * - layer density of the present GDS (partial count fix, 3 h 9 min on 4 threads beside sign-off runs)
+     - PASS, 30 of 30 rules; Metal2's worst window 29.44%, Activ 35.56% and GatPoly 15.36% of the chip
    * - scan shift and four-state on the final netlist of the present layout (partial count fix)
      - PASS, chains of 3,993 and 3,994 flops, every bit equal; no control output unknown
    * - clock tree and scan capture timing on sign-off run 32's parasitics

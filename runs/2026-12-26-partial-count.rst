@@ -145,5 +145,13 @@ Not run
 
 Sign-off's drc and lvs (see signoff/pending), and the kit's own DRC and LVS decks, were not run on this GDS. Sign-off
 is still version 1.6d, whose drc needs about 9 hours and whose LVS step outgrew the machine's memory on the last two
-layouts, so neither was tried again within this session. make density was started on the GDS beside runs 32 and 33
-and had not ended when this record was written.
+layouts, so neither was tried again within this session. make density ran on the GDS beside runs 32 and 33, in 3 h 9 min
+on 4 threads, and passed all 30 rules:
+
+::
+
+    density: AFil.g    Activ      global       min  35.0 %  is     35.56 %  pass
+    density: GFil.g    GatPoly    global       min  15.0 %  is     15.36 %  pass
+    density: M2Fil.h   Metal2     49 windows   min  25.0 %  worst  29.44 %  pass
+    density: M5Fil.h   Metal5     49 windows   min  25.0 %  worst  31.15 %  pass
+    density PASS: 30 rules on cell_switch
