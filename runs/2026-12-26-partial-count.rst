@@ -36,7 +36,7 @@ Layout
 ------
 
 The RTL was laid out again from synthesis with the flow unchanged, and the ECO ran on sign-off's parasitics of the
-new routed build. Synthesis gave 59,212 cells (59,318 before). The ECO's func stage buffered 102 macro inputs reached
+new routed build. Synthesis gave 59,212 cells (59,344 before). The ECO's func stage buffered 102 macro inputs reached
 over a macro (129 before).
 
 One idea was tried at global routing and dropped. The address registers of banks 0 to 3 sat 800 to 1,070 um from
@@ -48,7 +48,7 @@ crowd the channels that already carry the crossbar leaves, so the trial was not 
 Results
 -------
 
-Runs 32 (layout checks) and 33 (the rest) judged the layout side by side at -j 4, in about 95 and 110 minutes, and
+Runs 32 (layout checks) and 33 (the rest) judged the layout side by side at -j 4, in about 96 and 98 minutes, and
 every check passed. Run 31 ran the bench, mutants and coverage on the new RTL and bench.
 
 .. list-table::
