@@ -143,9 +143,10 @@ partial cell (on uplink 3), as before. make handoff wrote the 13 hand-off views 
 Not run
 -------
 
-Sign-off's drc and lvs (see signoff/pending), and the kit's own DRC and LVS decks, were not run on this GDS. Sign-off
-is still version 1.6d, whose drc needs about 9 hours and whose LVS step outgrew the machine's memory on the last two
-layouts, so neither was tried again within this session. make density ran on the GDS beside runs 32 and 33, in 3 h 9 min
+Sign-off's drc (about 9 hours here) and the kit's own DRC and LVS decks were not run on this GDS. Sign-off's lvs was
+tried again alone as run 34 once the other runs had ended. After 2 h 13 min it was still holding the GDS to the
+database, at 5 to 7 GB, with no LVS folder yet, and it was ended so that the work could land. Run 21 had needed
+2 h 26 min for that step on an earlier layout before it outgrew the machine's memory. make density ran on the GDS beside runs 32 and 33, in 3 h 9 min
 on 4 threads, and passed all 30 rules:
 
 ::
