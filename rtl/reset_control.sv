@@ -2,7 +2,9 @@
 // Every copy is synchronized in assertion and release, and it reads "in reset" while its own domain is
 // in reset, so a running register never sees another domain's reset change asynchronously. The echoes
 // bring a domain's own reset back from the far domain, which lets a FIFO writer wait until its reader
-// has stopped flushing. In test_mode every output follows the pads directly.
+// has stopped flushing. One more copy of the core reset in the link domain is not forced by the link
+// reset, so that the uplink receivers can tell a core reset from a link reset. In test_mode every output
+// follows the pads directly.
 module reset_control (
     input  logic core_clk,
     input  logic link_clk,
@@ -18,6 +20,7 @@ module reset_control (
     output logic ring_in_reset_core,
     output logic core_in_reset_link,
     output logic core_in_reset_ring,
+    output logic core_reset_seen_link,
     output logic core_reset_echo,
     output logic link_reset_echo,
     output logic fifo_reset_core_n,
@@ -32,6 +35,8 @@ module reset_control (
     logic ring_running_core;
     logic core_running_link;
     logic core_running_ring;
+    logic core_running_seen;
+    logic core_running_seen_selected;
     logic core_running_echo;
     logic link_running_echo;
     logic link_running_core_selected;
@@ -148,10 +153,26 @@ module reset_control (
         .reset_n      (core_running_ring_selected)
     );
 
+    // Core reset alone, cleared only with the FIFO pointers
+    sync_cell u_core_seen_link (
+        .clk   (link_clk),
+        .rst_n (fifo_reset_link_n),
+        .d     (core_synced_n),
+        .q     (core_running_seen)
+    );
+
+    reset_mux u_core_reset_seen_link_mux (
+        .functional_n (core_running_seen),
+        .test_n       (core_rst_n),
+        .test_mode    (test_mode),
+        .reset_n      (core_running_seen_selected)
+    );
+
     assign link_in_reset_core = !link_running_core_selected;
     assign ring_in_reset_core = !ring_running_core_selected;
     assign core_in_reset_link = !core_running_link_selected;
     assign core_in_reset_ring = !core_running_ring_selected;
+    assign core_reset_seen_link = !core_running_seen_selected;
 
     // Echoes of the own reset from the far domain
     sync_cell u_core_echo (

@@ -77,6 +77,7 @@ module switch_core #(
     logic link_in_reset_core;
     logic ring_in_reset_core;
     logic core_in_reset_link;
+    logic core_reset_seen_link;
     logic core_in_reset_ring;
     logic core_reset_echo;
     logic link_reset_echo;
@@ -99,6 +100,7 @@ module switch_core #(
         .ring_in_reset_core   (ring_in_reset_core),
         .core_in_reset_link   (core_in_reset_link),
         .core_in_reset_ring   (core_in_reset_ring),
+        .core_reset_seen_link (core_reset_seen_link),
         .core_reset_echo      (core_reset_echo),
         .link_reset_echo      (link_reset_echo),
         .fifo_reset_core_n    (fifo_reset_core_n),
@@ -201,6 +203,7 @@ module switch_core #(
             .fifo_reset_link_n  (fifo_reset_link_n),
             .ready_reset_n      (uplink_ready_reset_n),
             .core_in_reset_link (core_in_reset_link),
+            .core_reset_seen    (core_reset_seen_link),
             .link_reset_echo    (link_reset_echo),
             .uplink_accept      (uplink_accept[u]),
             .uplink_open        (uplink_open[u]),

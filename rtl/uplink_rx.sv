@@ -10,6 +10,7 @@ module uplink_rx (
     input  logic        fifo_reset_link_n,
     input  logic        ready_reset_n,
     input  logic        core_in_reset_link,
+    input  logic        core_reset_seen,
     input  logic        link_reset_echo,
     input  logic        uplink_accept,
     input  logic        uplink_open,
@@ -73,8 +74,8 @@ module uplink_rx (
     // The capture and framing state is not cleared by the link reset itself. On the first edge of a stop by
     // either reset it is read for cells whose first word never reached the FIFO, and the framing holds until
     // the synchronized link reset tells a link reset from a core reset on the third edge. Only a link reset
-    // keeps the records. A core reset that follows before the link side runs again continues the same stop,
-    // so it is seen as the core copy still in reset once the link reset has ended, and it drops them too.
+    // keeps the records. A core reset that comes before the link side runs again continues the same stop and
+    // drops them too. It is seen on core_reset_seen, the copy of the core reset that a link reset does not force.
     sync_cell u_link_reset_sync (
         .clk   (link_clk),
         .rst_n (fifo_reset_link_n),
@@ -84,7 +85,7 @@ module uplink_rx (
 
     assign stop_hold = !running && stop_age < 2'd2;
     assign stop_decide = !running && stop_age == 2'd2;
-    assign core_after_link = link_stop && core_in_reset_link && link_running_seen;
+    assign core_after_link = link_stop && core_reset_seen;
     assign link_stop_now = (link_stop && !core_after_link) || (stop_decide && !link_running_seen);
 
     always_ff @(posedge link_clk or negedge fifo_reset_link_n) begin

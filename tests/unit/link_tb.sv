@@ -22,6 +22,7 @@ module link_tb;
     logic ring_in_reset_core;
     logic core_in_reset_link;
     logic core_in_reset_ring;
+    logic core_reset_seen_link;
     logic core_reset_echo;
     logic link_reset_echo;
     logic fifo_reset_core_n;
@@ -43,6 +44,7 @@ module link_tb;
         .ring_in_reset_core   (ring_in_reset_core),
         .core_in_reset_link   (core_in_reset_link),
         .core_in_reset_ring   (core_in_reset_ring),
+        .core_reset_seen_link (core_reset_seen_link),
         .core_reset_echo      (core_reset_echo),
         .link_reset_echo      (link_reset_echo),
         .fifo_reset_core_n    (fifo_reset_core_n),
@@ -67,6 +69,7 @@ module link_tb;
         .fifo_reset_link_n  (fifo_reset_link_n),
         .ready_reset_n      (uplink_ready_reset_n),
         .core_in_reset_link (core_in_reset_link),
+        .core_reset_seen    (core_reset_seen_link),
         .link_reset_echo    (link_reset_echo),
         .uplink_accept      (uplink_accept),
         .uplink_open        (uplink_open),
@@ -220,11 +223,24 @@ module link_tb;
         end
     endtask
 
-    // The model drops a partial cell on link_in_reset_core or its own reset, as the assembler does, and
-    // discards the words that it pops during a link reset
+    // The model drops a partial cell on link_in_reset_core or its own reset, as the assembler does. During a
+    // link reset it discards the data words that it pops and counts the cut records and aborts among them.
     always @(posedge core_clk) begin
-        if (!core_reset_n || link_in_reset_core) begin
+        if (!core_reset_n) begin
             partial_count = 0;
+        end else if (link_in_reset_core) begin
+            partial_count = 0;
+            if (fifo_pop && fifo_valid && fifo_data[33]) begin
+                if (fifo_data[3]) begin
+                    cuts_seen++;
+                end else begin
+                    for (int b = 0; b < 3; b++) begin
+                        if (fifo_data[b]) begin
+                            aborts_seen[b]++;
+                        end
+                    end
+                end
+            end
         end else if (fifo_pop && fifo_valid) begin
             if (fifo_data[33] && fifo_data[3]) begin
                 cuts_seen++;
@@ -610,6 +626,75 @@ module link_tb;
                 check_scenario($sformatf("core reset %0d cycles after a link reset%s", d, owed == 1 ? ", abort owed" : ""),
                                aborts_seen[0], 0, 0);
             end
+        end
+
+        // A second link reset d link cycles after the first ends, with nothing sent between them, keeps the first
+        // one's records: one cut cell, or two when a sof followed its nibbles
+        for (int d = 0; d < 15; d++) begin
+            for (int two = 0; two < 2; two++) begin
+                cell_a = random_cell();
+                cell_b = random_cell();
+                cell_c = random_cell();
+                gap_percent = 0;
+                send_cell(cell_a, 1'b1, 1 + (d + two) % 7);
+                if (two == 1) begin
+                    send_cell(cell_c, 1'b1, 1);
+                end
+                @(posedge link_clk);
+                #1.0;
+                link_rst_n = 1'b0;
+                ul_valid = 1'b0;
+                ul_sof = 1'b0;
+                #(640ns);
+                link_rst_n = 1'b1;
+                repeat (d) @(posedge link_clk);
+                #(0.5 + 0.3 * (d % 10));
+                link_rst_n = 1'b0;
+                #(640ns);
+                link_rst_n = 1'b1;
+                send_at_ready(cell_b);
+                cuts_expected = 1 + two;
+                drain_uplink();
+                check_scenario($sformatf("second link reset %0d cycles after a link reset, %0d cut", d, 1 + two), 0, 0, 0);
+            end
+        end
+
+        // A core reset inside a link reset, or one after it that a second link reset overlaps, leaves no record
+        for (int d = 0; d < 4; d++) begin
+            cell_a = random_cell();
+            cell_b = random_cell();
+            gap_percent = 0;
+            send_cell(cell_a, 1'b1, 3 + d);
+            @(posedge link_clk);
+            #1.0;
+            link_rst_n = 1'b0;
+            ul_valid = 1'b0;
+            ul_sof = 1'b0;
+            if (d < 2) begin
+                #(100ns);
+                core_rst_n = 1'b0;
+                #(100ns + d * 400ns);
+                core_rst_n = 1'b1;
+                #(640ns);
+                link_rst_n = 1'b1;
+            end else begin
+                #(640ns);
+                link_rst_n = 1'b1;
+                repeat (d - 2) @(posedge link_clk);
+                #2.0;
+                core_rst_n = 1'b0;
+                #(3ns + (d - 2) * 12ns);
+                link_rst_n = 1'b0;
+                #(640ns);
+                core_rst_n = 1'b1;
+                #(200ns);
+                link_rst_n = 1'b1;
+            end
+            send_at_ready(cell_b);
+            cuts_expected = 0;
+            drain_uplink();
+            check_scenario($sformatf("core reset %s, case %0d", d < 2 ? "inside a link reset" : "after a link reset, overlapped by a second",
+                                     d), 0, 0, 0);
         end
     endtask
 
