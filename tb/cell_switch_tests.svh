@@ -1396,6 +1396,99 @@
                      lengths.size(), (lengths.size() + 3) / 4, 4 * late_lengths.size() + sof_lengths.size(), sof_lengths.size()));
     endtask
 
+    // A second link reset that falls soon after one that cut cells must leave their partial counts alone,
+    // so every cut still counts exactly once. Each pair cuts a cell of 1 to 7 nibbles on every uplink in the
+    // first link cycle after its last nibble, and on half of the uplinks a new frame's sof ends the cell
+    // first, which counts 2. link_rst_n falls again d link cycles and a part of a cycle after it rose,
+    // before any nibble is sent. After the pair every uplink sends one whole cell, which must arrive.
+    task automatic link_reset_after_cut();
+      int delays[$];
+      int counts[4];
+      int previous[4];
+      int rise[4];
+      string cases[4];
+
+      delays = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 2, 3, 4, 5};
+      uplink_frames(RING_READ, UPLINK_PARTIAL, counts);
+      foreach (delays[i]) begin
+        int cut[4];
+        bit sof_after[4];
+        int last_edge;
+        real offset;
+        realtime limit;
+        string length;
+
+        // cuts that end on one link edge
+        last_edge = 0;
+        for (int u = 0; u < 4; u++) begin
+          cut[u] = 1 + rng.below(7);
+          sof_after[u] = (i + u) % 2;
+          if (cut[u] + sof_after[u] > last_edge)
+            last_edge = cut[u] + sof_after[u];
+        end
+        for (int u = 0; u < 4; u++) begin
+          send_cut(u, unicast_entry(u), cut[u], 1, 0, last_edge - cut[u] - sof_after[u]);
+          if (sof_after[u])
+            send_cut(u, unicast_entry(u), 1);
+        end
+        do
+          @(posedge link_clk);
+        while (!uplinks_idle());
+        #(1.0 + rng.below(8000) / 1000.0);
+        quiet_link_reset_assert();
+        #620.0;
+        quiet_link_reset_release();
+
+        // second reset
+        offset = 0.5 + rng.below(9000) / 1000.0;
+        #(delays[i] * 10.0 + offset);
+        quiet_link_reset_assert();
+        #620.0;
+        quiet_link_reset_release();
+
+        limit = $realtime + 5000.0;
+        while (!(ready_seen[0] && ready_seen[1] && ready_seen[2] && ready_seen[3]) && $realtime < limit)
+          @(negedge link_clk);
+        check($realtime < limit, $sformatf("uplinks not ready 5 us after a second link reset %0d link cycles after the first", delays[i]));
+        for (int u = 0; u < 4; u++)
+          void'(send_cell(u, unicast_entry(u)));
+
+        // Each read returns the count of the read before it, so this one checks the previous pair. The
+        // whole cells go under the frames to save ring time.
+        uplink_frames(RING_READ, UPLINK_PARTIAL, counts);
+        for (int u = 0; u < 4; u++) begin
+          if (i > 0)
+            check(delta(counts[u], previous[u]) == rise[u],
+                  $sformatf("uplink %0d partial counter rose by %0d for %s, expected %0d", u, delta(counts[u], previous[u]),
+                            cases[u], rise[u]));
+          previous[u] = counts[u];
+          rise[u] = 1 + sof_after[u];
+          length = cut[u] == 1 ? "1 nibble" : $sformatf("%0d nibbles", cut[u]);
+          if (sof_after[u])
+            cases[u] = $sformatf("a cell of %s ended by a new frame's sof, that frame cut by a link reset", length);
+          else
+            cases[u] = $sformatf("a cell of %s cut by a link reset", length);
+          cases[u] = {cases[u], $sformatf(", a second link reset %0d link cycles and %0.3f ns after it", delays[i], offset)};
+        end
+
+        wait_sent(20);
+        limit = $realtime + 20000.0;
+        while (model.pending_served() > 0 && $realtime < limit)
+          #200.0;
+        check($realtime < limit, $sformatf("%0d copies of the whole cells after a second link reset %0d link cycles after the first still missing after 20 us",
+                                           model.pending_served(), delays[i]));
+      end
+
+      uplink_frames(RING_NOP, 0, counts);
+      for (int u = 0; u < 4; u++)
+        check(delta(counts[u], previous[u]) == rise[u],
+              $sformatf("uplink %0d partial counter rose by %0d for %s, expected %0d", u, delta(counts[u], previous[u]),
+                        cases[u], rise[u]));
+      last_counts_valid = 0;
+      note($sformatf("second link resets 0 to 8 link cycles after a link reset that cut cells: %0d pairs, %0d cuts of 1 to 7 nibbles, %0d of them ended by a new frame's sof",
+                     delays.size(), 4 * delays.size(), 2 * delays.size()));
+    endtask
+
     // A core reset that falls soon after a link reset clears the partial counts of that link reset, also
     // those that the receivers still owe when it falls. Each pair of resets cuts a cell of 2 to 8 nibbles
     // on every uplink in the first link cycle after its last nibble, and on half of the uplinks a sof ends
@@ -1585,6 +1678,7 @@
       model.allow_skips = 0;
       exact_traffic(8, "after the link resets");
       cuts_at_link_reset();
+      link_reset_after_cut();
       core_reset_after_cut();
       test_mode_resets();
     endtask
