@@ -417,4 +417,4 @@ Reset behaviour
    * - ring_rst_n
      - Clears the ring nodes. A ring access in flight is abandoned on the ring side. Its core side completes or is dropped whole.
 
-An access in the first cycle after a reset ends is handled normally. For an uplink a link reset ends when ulN_ready rises. When several resets are asserted together, the effects add up. A core reset also clears the partial counts of a link reset that ended just before it, so no cell cut before a core reset is counted after it.
+An access in the first cycle after a reset ends is handled normally. For an uplink a link reset ends when ulN_ready rises. When several resets are asserted together, the effects add up. A core reset also clears the partial counts of a link reset that ended just before it, so no cell cut before a core reset is counted after it. A second link reset that begins before ulN_ready has risen again takes no nibble, so the cells cut by the first are still counted, each once.

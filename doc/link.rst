@@ -166,9 +166,9 @@ uplink_rx (u_uplink0 to u_uplink3) runs on the link clock and contains the captu
    * - link_clk
      - in
      - the multiplexed link clock
-   * - link_reset_n, fifo_reset_link_n, ready_reset_n, core_in_reset_link, link_reset_echo
+   * - link_reset_n, fifo_reset_link_n, ready_reset_n, core_in_reset_link, core_reset_seen, link_reset_echo
      - in
-     - reset_control (ready_reset_n is uplink_ready_reset_n)
+     - reset_control (ready_reset_n is uplink_ready_reset_n, core_reset_seen is core_reset_seen_link)
    * - uplink_accept, uplink_open
      - in
      - chip_control bit N, register outputs in the core domain
@@ -220,7 +220,7 @@ An abort word never shares a cycle with a data word. It is written in the cycle 
 
 A link reset does not clear the capture and framing registers at once. They are cleared only while both resets are asserted (fifo_reset_link_n), and otherwise the side stops while core_in_reset_link or link_reset_echo is set. On the first link edge of such a stop the receiver notes two cells whose first word is not in the FIFO: one of which 1 to 7 nibbles were taken, and one that the nibble in the capture register would start (a sof, or the first nibble after a whole cell of a frame). Both are noted when a sof follows 1 to 7 nibbles, because the sof ends the first cell and begins the second. The framing registers hold for two more edges, until a sync_cell of link_reset_n tells a link reset from a core reset, and are then cleared. After a link reset each noted cell gets an abort word of its own with word[3] set (a cut record), written ahead of any other word once the side runs again, behind an abort that was still waiting. A cell whose first word did reach the FIFO needs no record, because the assembler counts it.
 
-A core reset drops the records and a waiting abort, since it clears the counters as well. That includes a core reset that begins after link_rst_n has risen but before the link side runs again. Such a reset continues the same stop, so no new decision is made, but core_in_reset_link is then still set after the synchronized link_reset_n has been seen high. The two come from sync_cells of the same depth released by the same edge, so after a link reset alone core_in_reset_link clears on the edge at which link_reset_n is first seen high, and both are seen together only when a core reset has come. From that edge the stop counts as a core reset's. For example, a core reset 0 to 3 link cycles after link_rst_n rises leaves every partial counter at 0.
+A core reset drops the records and a waiting abort, since it clears the counters as well. That includes a core reset that comes during the link reset or after link_rst_n has risen but before the link side runs again. Such a reset continues the same stop, so no new decision is made. It is seen on core_reset_seen_link instead, a sync_cell of the core reset in the link domain that, unlike core_in_reset_link, is not held by the link reset and is cleared only with the FIFO pointers. A second link reset soon after the first therefore keeps the first one's records, and so does any number of link resets before the side runs again. Whenever core_reset_seen_link is high during a link reset's stop, the stop counts as a core reset's. For example, a core reset 0 to 11 link cycles after link_rst_n rises leaves every partial counter at 0, and two link resets 0 to 14 cycles apart after a cut cell count it once.
 
 The uplink is open when uplink_open is set in the core (enabled, initialization done, no BIST), the core is out of reset and the link side has left reset. A nibble that arrives while it is closed is discarded, which is what the interface asks for while ulN_ready is low for any reason other than flow control. Flow control alone (uplink_accept low, uplink_open high) never discards a nibble. When uplink_accept and uplink_open change in the same core cycle, their two synchronizers can resolve one link cycle apart, so a nibble sent in the cycle in which ulN_ready turns may fall on either side.
 
@@ -413,6 +413,9 @@ reset_control gives each domain its own synchronized reset and a copy of each ot
    * - core_in_reset_link, core_in_reset_ring
      - link, ring
      - high while the core reset is seen, and while the own reset is low
+   * - core_reset_seen_link
+     - link
+     - high while the core reset is seen, and while fifo_reset_link_n is low
    * - core_reset_echo
      - core
      - high until core_in_reset_link has fallen and been synchronized back
@@ -531,6 +534,10 @@ tests/unit/link_tb.sv drives one uplink_rx and one channel_tx behind reset_contr
      - two cut records up to 7 nibbles, one from 8 on, and the next cell arrives
    * - a core reset 0 to 11 link cycles after a link reset has ended, with a cut cell or an overflow abort waiting
      - no cut record or abort popped after the core reset asserts, none before it up to 2 cycles, and the next cell arrives
+   * - a second link reset 0 to 14 link cycles after the first has ended, behind 1 to 7 nibbles, alone or with a sof behind them
+     - one or two cut records, and the next cell arrives
+   * - a core reset inside a link reset, and one after it that a second link reset overlaps
+     - no cut record, and the next cell arrives
    * - 8 cells through the channel
      - no idle nibble between back to back cells, count_cells once per cell after its last word, beam field written
    * - 25 holds at random times, most inside cells

@@ -179,6 +179,9 @@ reset_control synchronizes each reset pad into its own domain (assertion asynchr
    * - core_in_reset_ring
      - ring
      - core_reset_n asserted, through a sync_cell
+   * - core_reset_seen_link
+     - link
+     - core_reset_n asserted, through a sync_cell that only fifo_reset_link_n clears, so a link reset does not set it. The uplink receivers tell a core reset from a link reset by it.
    * - fifo_reset_core_n, fifo_reset_link_n
      - core, link
      - low only while core_rst_n and link_rst_n are both low, released through a sync_cell in each domain. Clears the pointers and pointer synchronizers of every cdc_fifo.
