@@ -84,7 +84,7 @@ Runs
      - Node 12 injection with the scrubber off. One bit in a table entry: 5 cells delivered, corrected counter exactly 5, the entry reads back corrected with bit 30. Two bits: 4 cells dropped and counted as uncorrectable, bit 31 on read-back, and cells flow after a rewrite. One bit in descriptor memory 0 and in the reference counts with the scrubber on: cells delivered, corrected counter moves. Two bits in each descriptor memory and in the reference counts in mid-traffic: queue memory restart (status bit 2, enables cleared, beam maps kept, initialization again), no copy on a wrong beam, no cell before the uplinks are enabled again, then traffic flows. For the reference counts every uplink sends one-cell frames at line rate to its own beam and channel, with limits of 1023, so every channel is inside a cell when the restart comes, and every cell that has started must still leave whole. Then single errors in 16 idle entries, scrubbed at interval 1 while all four uplinks send cells cut after their first word (a lookup about every other cycle): the corrected counter moves by exactly 16, every entry reads back as written without bit 30, and every cut cell is counted as partial. Sixteen ring reads of entries that none of these cells uses are taken between their lookups, and each must return its own entry. One entry is given a single error twice at interval 32: the two corrections are one pass of 512 steps apart (136.5 us, within 6 us). Last, every node 12 register is read back after a write to each of them in turn: only the register written changes, and the four uncorrectable counters, each holding a count, still hold them until their own write.
      - S3
    * - test=reset_link seed=7
-     - Six link resets of 640 ns with every channel held and cells queued: one with uplink 0 one word short of a full cell, one just before a core_clk edge, others at random phases. Ready must fall within 30 ns and no downlink nibble may appear during the reset. Queued cells must all leave afterwards (at most 3 a channel may be lost in the downlink buffers), partial counts only cut cells, and status bit 3 is set by the resets and clears. It is cleared before them by a write that stays the access held in node 0 until the status is read again. Then nine pairs of link resets: the first empties the channel FIFOs with cells queued, and the second comes 19 to 27 core cycles after the first ends, so it cuts the first burst of every channel after 0 to 8 words. Each channel must then send three cells or more, and over the nine pairs a cell starts on every word of each channel FIFO. Then 22 link resets that each cut one cell on every uplink, 86 cuts in all. The first four cut a cell ended by a new frame's sof, with the reset in the next link cycle, so each counter must rise by 2. The next five make the late cuts after idle, each with one length (1, 2, 7, 8 and 9 nibbles) cut on all four uplinks, since a fault may sit in one receiver alone. The sweep follows, with cuts of 1 to 8, 12, 16, 20, 24 to 120 in steps of 8, and 127 nibbles, first after idle and then straight after a whole cell at line rate. The cuts of a reset end on one link edge and the reset falls 1 to 9 ns into the second link cycle after it. A late cut ends one edge later, so the reset falls in the first link cycle after the edge that sampled its last nibble, before the receiver has had another edge. A late cut of one nibble is then no more than its sof in the capture register. After ready rises every uplink sends a whole cell, which must arrive, and each partial counter must have risen by exactly one for its cut, or two for a cut behind a sof. The counters are read while those whole cells are sent, to save ring time. The whole cells ahead of the cuts go to beams that no channel serves until the end, so none of them sits in a downlink buffer at a reset, and all must then arrive, with the cells counter exact. Then eight pairs of a link reset and a core reset 0 to 12 link cycles after it, each pair with a short cell cut on every uplink, half of them behind a sof: after the core reset every partial counter must read 0. Last, in test mode with all three clock pins driven by one 40 ns clock, a copy for each channel is held behind dlN_hold, core_rst_n and link_rst_n fall together and rise in the same instant, and no nibble may leave afterwards, because every FIFO clear then follows the pads. Then a read of node 4 meets core_rst_n alone, which in test mode leaves its handshake open until the reset ends, so the next frame finds node 4 busy and its reply must carry data 0. The read must then end with status 01 and the cleared counter.
+     - Six link resets of 640 ns with every channel held and cells queued: one with uplink 0 one word short of a full cell, one just before a core_clk edge, others at random phases. Ready must fall within 30 ns and no downlink nibble may appear during the reset. Queued cells must all leave afterwards (at most 3 a channel may be lost in the downlink buffers), partial counts only cut cells, and status bit 3 is set by the resets and clears. It is cleared before them by a write that stays the access held in node 0 until the status is read again. Then nine pairs of link resets: the first empties the channel FIFOs with cells queued, and the second comes 19 to 27 core cycles after the first ends, so it cuts the first burst of every channel after 0 to 8 words. Each channel must then send three cells or more, and over the nine pairs a cell starts on every word of each channel FIFO. Then 22 link resets that each cut one cell on every uplink, 86 cuts in all. The first four cut a cell ended by a new frame's sof, with the reset in the next link cycle, so each counter must rise by 2. The next five make the late cuts after idle, each with one length (1, 2, 7, 8 and 9 nibbles) cut on all four uplinks, since a fault may sit in one receiver alone. The sweep follows, with cuts of 1 to 8, 12, 16, 20, 24 to 120 in steps of 8, and 127 nibbles, first after idle and then straight after a whole cell at line rate. The cuts of a reset end on one link edge and the reset falls 1 to 9 ns into the second link cycle after it. A late cut ends one edge later, so the reset falls in the first link cycle after the edge that sampled its last nibble, before the receiver has had another edge. A late cut of one nibble is then no more than its sof in the capture register. After ready rises every uplink sends a whole cell, which must arrive, and each partial counter must have risen by exactly one for its cut, or two for a cut behind a sof. The counters are read while those whole cells are sent, to save ring time. The whole cells ahead of the cuts go to beams that no channel serves until the end, so none of them sits in a downlink buffer at a reset, and all must then arrive, with the cells counter exact. Then thirteen pairs of link resets, the second falling 0 to 8 link cycles and a part of a cycle after the first rose (2 to 5 twice), each pair after a cell of 1 to 7 nibbles cut on every uplink, half of them behind a sof: each partial counter must rise by exactly 1, or 2 behind a sof, and a whole cell after each pair must arrive. Then eight pairs of a link reset and a core reset 0 to 12 link cycles after it, each pair with a short cell cut on every uplink, half of them behind a sof: after the core reset every partial counter must read 0. Last, in test mode with all three clock pins driven by one 40 ns clock, a copy for each channel is held behind dlN_hold, core_rst_n and link_rst_n fall together and rise in the same instant, and no nibble may leave afterwards, because every FIFO clear then follows the pads. Then a read of node 4 meets core_rst_n alone, which in test mode leaves its handshake open until the reset ends, so the next frame finds node 4 busy and its reply must carry data 0. The read must then end with status 01 and the cleared counter.
      - R2, S2
    * - test=reset_core seed=8 and seed=12
      - Core resets of 640 ns in mid-traffic at random phases, one with the assembler one word short. A table write in the first ring cycle after the reset ends must return status 11 and leave the entry empty, and work after initialization. An identity read in the first ring cycle after a reset must succeed. Registers read their reset values, no cell leaves until the table is written and the uplinks enabled. Ten core resets swept across the cycles of a ring read and a ring write: the read returns the identity or status 11, the write is done whole or not at all and touches no other register.
@@ -109,7 +109,7 @@ In test=workload the bench records the time of the first nibble of every cell on
 Results
 -------
 
-These are the runs made in Verilator by the sign-off's bench check against the RTL of commit 55f81e5 (NUM_BEAMS 12), with the kit's SRAM, pad and cell models, at commit ee7dbd5 of the bench, three runs at a time (sign-off run 31). The machine was busy with the sign-off runs of the layout, so the run times say more about the load than about the bench.
+These are the runs made in Verilator by the sign-off's bench check against the RTL of commit 68884e8 (NUM_BEAMS 12), with the kit's SRAM, pad and cell models, at commit a75602f of the bench, three runs at a time (sign-off run 35). The machine was busy with the sign-off runs of the layout, so the run times say more about the load than about the bench.
 
 .. list-table::
    :header-rows: 1
@@ -143,9 +143,9 @@ These are the runs made in Verilator by the sign-off's bench check against the R
      - 2132 us
      - 1052
    * - test=reset_link seed=7
-     - pass, 86 cut cells each counted once as partial (16 of them behind a sof that ended a cell, counted as two), every partial counter 0 after the eight core resets that follow link resets, one busy reply of node 4 across the core reset in test mode
-     - 1577 us
-     - 786
+     - pass, 86 cut cells each counted once as partial (16 of them behind a sof that ended a cell, counted as two), every partial counter rising by 1 or 2 over the thirteen pairs of link resets, every partial counter 0 after the eight core resets that follow link resets, one busy reply of node 4 across the core reset in test mode
+     - 1728 us
+     - 924
    * - test=reset_core seed=8
      - pass (5 of the 10 cut accesses ended well, 5 failed)
      - 887 us
@@ -167,7 +167,7 @@ These are the runs made in Verilator by the sign-off's bench check against the R
      - 880 us
      - 391
 
-The twelve runs took 82 s together beside the layout's flow and sign-off runs, and 29.6 s on a quiet machine before the checks of the last two RTL changes were added. Seeds 21 to 36 of test=reset_link also pass.
+The twelve runs took 105 s together in sign-off run 35, beside the layout's ECO stages, and 29.6 s on a quiet machine before the checks of the last three RTL changes were added. Seeds 21 to 36 of test=reset_link also pass.
 
 The checks of the restart cut, the partial count at a link reset and the injection across BIST were written against the RTL of commit b192bf2, on which three runs failed. The RTL was then mended (commit ce7b7ac), and these are the lines that the runs gave before it:
 
@@ -201,12 +201,18 @@ Two more checks of test=reset_link were written against the receiver of commit c
 
 The first failed for every length from 1 to 7 on all four uplinks and the second at 0 to 2 cycles on every uplink, and at 0 to 3 cycles with seeds 21 to 24. The receiver of commit 55f81e5 passes them, with the other eleven runs.
 
-The sign-off's coverage check over the twelve runs gives 99.1% of the RTL's lines and 98.5% of its branches. The points left are mostly BIST compare failures (the macro models cannot be made to fail from the pins) and a few collisions of the scrubber with functional writes.
+The pairs of link resets were written against the receiver of commit 55f81e5, which took the second link reset for a core reset and dropped the first one's records. Seeds 7 and 21 to 24 failed at d = 2 to 5 (every seed at 3 and 4, and at 2 and 5 depending on the part of a cycle), always with a rise of 0, such as:
+
+``uplink 0 partial counter rose by 0 for a cell of 1 nibble cut by a link reset, a second link reset 4 link cycles and 7.459 ns after it, expected 1``
+
+The receiver of commit 68884e8 passes them at the same seeds.
+
+The sign-off's coverage check over the twelve runs gives 99.1% of the RTL's lines and 98.4% of its branches (run 35). The points left are mostly BIST compare failures (the macro models cannot be made to fail from the pins) and a few collisions of the scrubber with functional writes.
 
 Mutants
 -------
 
-The sign-off's mutant check draws 30 mutants over all modules and 20 in control logic. This bench catches 30 of 30 and 19 of 20 on the default draw of the present RTL (commit 55f81e5, bench at commit ee7dbd5, sign-off run 31), against bars of 26 and 14. The survivor is the start word that meets a partial cell, on uplink 3, listed below. With the late cuts on one uplink each, the draw left a second survivor in control logic, the condition on which uplink 0's receiver notes a cut cell inverted, which the late cut of one nibble on every uplink now catches. On the RTL before the clock gates this bench's forerunner caught 26 of 30 and 20 of 20 on the draw of seed 3. A stuck bit in the matcher's choice between two channels for one beam, in that earlier draw only, is still not caught, for the reason given under Not covered. The table lists the mutants that needed the checks above, with the run that catches each, and the reason for each that still survives.
+The sign-off's mutant check draws 30 mutants over all modules and 20 in control logic. This bench catches 30 of 30 and 19 of 20 on the default draw of the present RTL (commit 68884e8, bench at commit a75602f, sign-off run 35), against bars of 26 and 14. The survivor is the start word that meets a partial cell, on uplink 3, listed below. With the late cuts on one uplink each, the draw left a second survivor in control logic, the condition on which uplink 0's receiver notes a cut cell inverted, which the late cut of one nibble on every uplink now catches. On the RTL before the clock gates this bench's forerunner caught 26 of 30 and 20 of 20 on the draw of seed 3. A stuck bit in the matcher's choice between two channels for one beam, in that earlier draw only, is still not caught, for the reason given under Not covered. The table lists the mutants that needed the checks above, with the run that catches each, and the reason for each that still survives.
 
 .. list-table::
    :header-rows: 1

@@ -438,5 +438,13 @@ Results
    * - supply grid on sign-off run 33's ir files at the BIST power (172.0 mW)
      - PASS. At 1.25 times the load VDD drops 6.12 mV (0.57%) and VSS 11.03 mV (1.02%); no supply wire or via over
        70% of its limit
+   * - scan shift and four-state on the final netlist of the present layout (second link reset fix)
+     - PASS, four chains of 3,994 flops, every bit equal; no control output unknown
+   * - clock tree and scan capture timing on sign-off run 36's parasitics
+     - PASS; core_clk insertion 2.635 ns, skew 0.542 ns, macros 0.85 to 0.92 ns ahead, link_clk insertion 1.889 ns;
+       capture hold +0.080 ns at fast and +0.298 ns at slow
+   * - supply grid on sign-off run 37's ir files at the BIST power (170.8 mW)
+     - PASS. At 1.25 times the load VDD drops 6.09 mV (0.56%) and VSS 9.13 mV (0.85%); no supply wire or via over
+       70% of its limit
 
 The early simulations took under 3 s each. No run used SDF timing or a random start state.

@@ -163,6 +163,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - none short of tracks; 1,730 over the adjusted capacity on 973 edges
      - 0 (sign-off routing, run 32); decks not run by sign-off
      - 77,765 instances, 55.5%, die 3,142 um
+   * - Second link reset after a cut (commit 68884e8)
+     - new synthesis to ECO, final database, GDS; sign-off runs 35 (bench, mutants, coverage), 36 and 37 (no
+       decks)
+     - +0.048 (sign-off run 36, recovery in func and bist at slow; +0.055 on data)
+     - 0
+     - +0.080 ns at fast (sign-off run 36, func, bist and shift)
+     - none short of tracks; 2,594 over the adjusted capacity on 1,654 edges
+     - 0 (sign-off routing, run 36); decks not run by sign-off
+     - 81,233 instances, 55.7%, die 3,142 um
 
 Records
 -------
@@ -182,3 +191,4 @@ Records
 - Clock gates on the FIFO and buffer storage (2026-12-25-clock-gates.rst)
 - Restart, link reset and injection fixes (2026-12-25-restart-link-reset.rst)
 - Partial count at a link reset (2026-12-26-partial-count.rst)
+- Second link reset after a cut (2026-12-26-second-link-reset.rst)
