@@ -511,6 +511,15 @@ module link_tb;
 
     int unsigned cut_points[8] = '{1, 2, 7, 8, 9, 37, 120, 127};
 
+    // link_rst_n falls 1 ns after the edge that samples the last nibble, and the sender goes idle
+    task automatic link_reset_at_next_edge();
+        @(posedge link_clk);
+        #1.0;
+        link_rst_n = 1'b0;
+        ul_valid = 1'b0;
+        ul_sof = 1'b0;
+    endtask
+
     int unsigned cuts_at_core_reset;
     int unsigned aborts_at_core_reset;
 
@@ -572,11 +581,7 @@ module link_tb;
             gap_percent = 0;
             send_cell(cell_a, 1'b1, cut_points[c]);
             send_cell(cell_c, 1'b1, 1);
-            @(posedge link_clk);
-            #1.0;
-            link_rst_n = 1'b0;
-            ul_valid = 1'b0;
-            ul_sof = 1'b0;
+            link_reset_at_next_edge();
             #(640ns);
             link_rst_n = 1'b1;
             send_at_ready(cell_b);
@@ -598,11 +603,7 @@ module link_tb;
                 end else begin
                     send_cell(cell_a, 1'b1, 2 + d % 7);
                 end
-                @(posedge link_clk);
-                #1.0;
-                link_rst_n = 1'b0;
-                ul_valid = 1'b0;
-                ul_sof = 1'b0;
+                link_reset_at_next_edge();
                 assembler_pop = 1'b1;
                 #(640ns);
                 link_rst_n = 1'b1;
@@ -640,11 +641,7 @@ module link_tb;
                 if (two == 1) begin
                     send_cell(cell_c, 1'b1, 1);
                 end
-                @(posedge link_clk);
-                #1.0;
-                link_rst_n = 1'b0;
-                ul_valid = 1'b0;
-                ul_sof = 1'b0;
+                link_reset_at_next_edge();
                 #(640ns);
                 link_rst_n = 1'b1;
                 repeat (d) @(posedge link_clk);
@@ -665,11 +662,7 @@ module link_tb;
             cell_b = random_cell();
             gap_percent = 0;
             send_cell(cell_a, 1'b1, 3 + d);
-            @(posedge link_clk);
-            #1.0;
-            link_rst_n = 1'b0;
-            ul_valid = 1'b0;
-            ul_sof = 1'b0;
+            link_reset_at_next_edge();
             if (d < 2) begin
                 #(100ns);
                 core_rst_n = 1'b0;
