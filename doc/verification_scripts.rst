@@ -446,5 +446,7 @@ Results
    * - supply grid on sign-off run 37's ir files at the BIST power (170.8 mW)
      - PASS. At 1.25 times the load VDD drops 6.09 mV (0.56%) and VSS 9.13 mV (0.85%); no supply wire or via over
        70% of its limit
+   * - layer density of the present GDS (second link reset fix, 3 h 32 min on 4 threads beside sign-off runs)
+     - PASS, 30 of 30 rules; Metal2's worst window 29.00%, Activ 35.54% and GatPoly 15.31% of the chip
 
 The early simulations took under 3 s each. No run used SDF timing or a random start state.

@@ -37,16 +37,15 @@ The RTL was laid out again from synthesis with the flow unchanged, and the ECO r
 new routed build. Synthesis gave 59,259 cells (59,212 before). The ECO's func stage buffered 108 macro inputs reached
 over a macro (102 before).
 
-One idea was not tried: the clock tree of this layout has 3,105 leaf buffers and inverters, most of them of drive 1
-and 2, where the layout before had 1,511 of drive 4 and 8, with the same tree settings. Placed instances rose to 81,233
-(77,765 before), while insertion fell from 3.106 to 2.635 ns. The cause was not looked
-into in this run.
+The clock tree of this layout came out different with the same settings: 3,105 leaf buffers and inverters, most of
+them of drive 1 and 2, where the layout before had 1,511, most of drive 4 and 8. Placed instances rose to 81,233
+(77,765 before), while core_clk insertion fell from 3.106 to 2.635 ns. The cause was not looked into.
 
 Results
 -------
 
 Runs 36 (layout checks) and 37 (the rest) judged the layout side by side at -j 4, in about 103 and 107 minutes,
-beside sign-off's lvs alone (run 38) and make density, and every check passed. Run 35 ran the bench, mutants and
+beside sign-off's lvs (run 38) and make density, and every check passed. Run 35 ran the bench, mutants and
 coverage on the new RTL and bench.
 
 .. list-table::
@@ -139,10 +138,30 @@ The own checks pass on this layout: clock tree and capture timing on run 36's pa
 files (maps runs/run37_vdd_drop.png, run37_vss_drop.png, run37_vdd_density.png and run37_vss_density.png), scan shift
 through the four chains of 3,994 flops of the final netlist, four-state on the RTL and the final netlist, and lookup
 latency (6 cycles). The mutation run left one survivor in control logic, the start word that meets a partial cell (on
-uplink 3), as before. The layout picture is runs/double_link_reset.png.
+uplink 3), as before. make handoff wrote the 13 hand-off views of this layout. The layout picture is
+runs/double_link_reset.png.
 
 Not run
 -------
 
 Sign-off's drc (about 9 hours here) and the kit's own DRC and LVS decks were not run on this GDS. Sign-off's lvs was
-tried again alone as run 38, beside runs 36 and 37. make density on this GDS and make handoff ran beside them too.
+tried again as run 38, started with runs 36 and 37 and beside make density and make handoff. It held the GDS to the
+database for 3 h 14 min at 4 to 13 GB, made its LVS folder, then grew to 40 GB within ten minutes, and the kernel
+ended it for want of memory, with no verdict:
+
+::
+
+    11:56 avail 34 GB
+    12:01 avail 22 GB
+    12:05 avail 5 GB
+    Out of memory: Killed process 6096 (python3) total-vm:58584272kB, anon-rss:40224180kB
+
+make density ran on the GDS beside runs 36 to 38, in 3 h 32 min on 4 threads, and passed all 30 rules:
+
+::
+
+    density: AFil.g    Activ      global       min  35.0 %  is     35.54 %  pass
+    density: GFil.g    GatPoly    global       min  15.0 %  is     15.31 %  pass
+    density: M2Fil.h   Metal2     49 windows   min  25.0 %  worst  29.00 %  pass
+    density: M5Fil.h   Metal5     49 windows   min  25.0 %  worst  30.07 %  pass
+    density PASS: 30 rules on cell_switch
